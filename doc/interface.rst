@@ -1,0 +1,190 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of ``mkl_top`` and
+``mkl_tile``, closely enough to verify the block from it. The function behind
+them is in :doc:`specification`.
+
+Top ports
+---------
+
+=============== ===== ====== ==================================================
+port            width clock  description
+=============== ===== ====== ==================================================
+clk             1            core clock, 680 ps
+rst_n           1            core reset, active low, asynchronous assertion
+fclk            1            fabric clock, 2.5 ns, asynchronous to ``clk``
+frst_n          1            fabric reset, active low, deasserted on ``fclk``
+col_valid       1     clk    a column beat is offered
+col_ready       1     clk    the beat is taken at this edge
+col_data        128   clk    beat, element ``4j+i`` of a block at ``[32i+31:32i]``
+col_last        1     clk    last beat of a column
+dig_valid       1     clk    a digest is offered
+dig_ready       1     clk    the digest is taken at this edge
+dig_data        256   clk    digest, element ``e`` at ``[32e+31:32e]``
+dig_level       5     clk    tree level of the digest, 0 for a leaf
+dig_index       16    clk    index within the level
+hsel .. hrdata        fclk   AHB-Lite slave, see below
+scan_en         1            scan shift enable
+scan_in         128          scan chain inputs
+scan_out        128          scan chain outputs
+=============== ===== ====== ==================================================
+
+The AHB-Lite ports are ``hsel``, ``haddr[7:0]``, ``htrans[1:0]``,
+``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+``hwdata[31:0]`` and ``hready`` in, and ``hreadyout``, ``hresp`` and
+``hrdata[31:0]`` out. ``hburst`` and ``hprot`` are accepted and not used.
+
+Scan bits 0 to 95 are the tiles' chains, tile ``t`` chain ``c`` at bit
+``8t + c``. Bits 96 to 126 are the top's ``clk`` chains and bit 127 its
+``fclk`` chain. In functional mode ``scan_en`` is 0.
+
+Streams
+-------
+
+Both streams transfer at a ``clk`` edge where valid and ready are both high.
+A source that raises valid keeps it high, with its data, until the transfer.
+Ready may rise and fall at any time, and a sink may wait for valid before it
+raises ready.
+
+Columns
+~~~~~~~
+
+``col_ready`` is low while no tree runs, while ``rst_n`` is low, in a cycle
+where the column memory's bank being filled is read, while the writer fills
+the zero beats after an early ``col_last``, and while the column memory is
+full. A tree takes exactly ``2^k`` columns. Beats offered after the tree's
+last column are not taken until the next tree starts.
+
+A column is ``L`` beats, where ``L`` is COL_BEATS at the start. A
+``col_last`` on an earlier beat, or none on beat ``L-1``, sets COL_ERROR and
+is handled as :doc:`specification` states (the column is padded with zero
+beats or cut after beat ``L-1``).
+
+Digests
+~~~~~~~
+
+Every digest of the tree leaves once, leaves with level 0 and nodes with
+their level, the root last with level ``k`` and index 0. Digests leave in
+the order in which their jobs finish, which is index order within one
+level. A bench should check each digest against its tag rather than the
+order across levels. ``dig_valid`` is low while ``rst_n`` is low.
+
+Back-pressure on ``dig_ready`` never stalls a job in the ring. It delays
+the start of new leaves and nodes once the digest FIFO's entries are all
+reserved, and the column stream then stalls too when the column memory
+fills.
+
+Register file
+-------------
+
+The register file is a zero-wait-state AHB-Lite slave. A transfer is taken
+when ``hsel``, ``htrans[1]`` and ``hready`` are high at an ``fclk`` edge.
+Only word transfers are legal (``hsize`` 2 and ``haddr[1:0]`` 0). Other
+sizes and unaligned addresses get an ERROR response and change nothing.
+Addresses from 0x14 up read 0, and writes to them are ignored.
+
+======= ========= ====== =====================================================
+offset  name      access fields
+======= ========= ====== =====================================================
+0x00    CTRL      W      bit 0 START; reads 0
+0x04    STATUS    R/W1C  bit 0 BUSY (read only), bit 1 DONE, bit 2 ABORTED,
+                         bit 3 CFG_ERROR, bit 4 COL_ERROR
+0x08    COL_BEATS RW     bits 10:0, column length in beats; reset 0
+0x0C    TREE_LOG  RW     bits 4:0, tree of ``2^k`` leaves; reset 0
+0x10    ID        R      0x4D4B4C01
+======= ========= ====== =====================================================
+
+An ERROR response takes two cycles, the first with ``hreadyout`` low and
+both with ``hresp`` high. Every other response is OKAY with ``hreadyout``
+high. While ``frst_n`` is low, ``hreadyout`` is high and ``hresp`` low.
+
+Starting a tree
+~~~~~~~~~~~~~~~
+
+A write to CTRL is decided in its address phase:
+
+* while BUSY is 1, it gets ERROR and changes nothing;
+* with COL_BEATS outside 1 to 1023 or TREE_LOG above 16, it gets ERROR and
+  sets CFG_ERROR;
+* otherwise it gets OKAY, and if ``hwdata[0]`` is 1 it starts a tree and
+  BUSY reads 1 from the next transfer on.
+
+Writes to COL_BEATS and TREE_LOG while the handshake is active (its
+request or the synchronized acknowledge high) get ERROR and change nothing,
+so the configuration holds still until the core has copied it. STATUS can
+be read and cleared at any time.
+
+BUSY reads 1 from the START write until the tree's root digest has left the
+block and the handshake has returned to idle, and then DONE is set. It also
+reads 1 while the fabric sees the core in reset and for two ``fclk`` cycles
+after, and for the first two ``fclk`` cycles after ``frst_n`` rises, until
+the synchronized acknowledge is valid. In those windows a START gets ERROR,
+while configuration writes are taken, since the handshake is idle.
+
+Resets and transfers in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ============================================================
+event             outcome
+================= ============================================================
+``rst_n`` alone   running tree and every job dropped, ``col_ready`` and
+                  ``dig_valid`` low from the falling edge; ABORTED set if a
+                  START was pending or a tree running; register contents kept
+``frst_n`` alone  register file reset; a running tree finishes and its
+                  digests all leave; BUSY reads 1 until it ends, then DONE
+                  is set
+both              the whole block idle; no tree starts
+START then reset  if the core has not yet taken the request, no tree starts;
+                  if it has, the rules above apply
+================= ============================================================
+
+A START that gets OKAY either starts exactly one tree or, when ``rst_n``
+ends it, sets ABORTED. No reset creates a start. ``rst_n`` must be low for
+at least 3 ``clk`` cycles and ``frst_n`` for at least 2 ``fclk`` cycles.
+The first AHB transfer after ``frst_n`` rises is taken, and a write to
+COL_BEATS or TREE_LOG there reads back.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+================================ =============================================
+requests that meet               outcome
+================================ =============================================
+column beat and block read on    the read goes first; ``col_ready`` is low in
+one bank in one cycle            that cycle and the beat waits
+digest write and child read on   they never meet: the scheduler starts a node
+the digest store                 only at a load whose child reads fall in
+                                 cycles without a store write
+two ready nodes and one free     the older node, in the order they became
+ring position                    ready
+ready node and ready leaf        the node
+START write and a reset          see the table above
+STATUS write-1-to-clear and the  the flag is set; the event wins
+event that sets the flag in one
+cycle
+================================ =============================================
+
+Tile ports
+----------
+
+=========== ===== ==========================================================
+port        width description
+=========== ===== ==========================================================
+clk         1     gated core clock
+bcast_in    768   spine bits for input slots 0 to 11; slot ``h'`` at
+                  ``[64h'+63:64h']``, its element ``q`` at
+                  ``[64h'+32q+31:64h'+32q]``; slot 0 is the tile's own pair
+sbox_out    64    P_out, elements ``2g`` (bits 31:0) and ``2g+1``
+absorb_in   64    added into S at a load, same element order
+digest_out  64    digest register, ``y`` of the last load, same order
+ctl_keep    1     1: S takes ``y ^ absorb``; 0: S takes ``absorb``
+ctl_binv    1     1: the affine stage applies ``Binv``; 0: ``B``
+scan_en     1     scan shift enable
+scan_in     8     scan chain inputs
+scan_out    8     scan chain outputs
+=========== ===== ==========================================================
+
+Every tile input is registered at the tile's boundary, and every output
+comes from a register. The cycle of each port relative to a job's pass
+through S is given under Ring in :doc:`specification`.
