@@ -129,7 +129,11 @@ Constants file
 All constants live in one generated SystemVerilog package,
 ``rtl/mkl_constants_pkg.sv``, and in ``model/mkl_constants.json`` for the
 Python model. Both are written by ``model/gen_constants.py`` from SHAKE-256
-of the seed string ``Transomlight-MKL constants 1``. The values are our own.
+of the seed string ``Transomlight-MKL constants 1``, read as little-endian
+32-bit words in the order that the generator lists (``beta``, the four
+Cauchy points, ``l0`` to ``l3``, ``c``, ``K0`` to ``K16``, ``CAP_LEAF`` and
+``CAP_NODE``). A draw that fails its condition is drawn again from the next
+words. The values are our own.
 Final values from the algorithm owner change no structure as long as they
 keep the MDS form above. The package holds ``L`` and ``Linv`` as bit
 matrices, ``c`` and ``Linv(c)``, the per-slot constant products of the base
