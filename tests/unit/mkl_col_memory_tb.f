@@ -1,0 +1,6 @@
+tb/models/fakeram_256x128.sv
+rtl/mkl_sram_256x128.sv
+rtl/mkl_col_writer.sv
+rtl/mkl_col_reader.sv
+rtl/mkl_col_memory.sv
+tests/unit/mkl_col_memory_tb.sv
