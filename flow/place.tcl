@@ -1,0 +1,92 @@
+# Placement: slices, a first placement for the chain order, scan chains,
+# timing-driven placement at the slow corner, repair and legalization
+source flow/common.tcl
+
+read_db $build/floorplan.odb
+read_sdc $::env(SDC)
+set_wire_parasitics
+routing_layers
+
+source flow/slices.tcl
+
+global_placement -density $place_density -random_seed $place_seed
+source flow/scan_stitch.tcl
+
+# The enable reaches every scan flop: one root buffer here, and the repair
+# below builds the tree under it.
+insert_buffer -net scan_en -buffer_cell $scan_enable_buffer -buffer_name scan_en_root -net_name scan_en_tree
+
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+
+# setup repair at the slow corner, before the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+
+# Repair reaches for SLVT first, so the SLVT cells with the most slack go
+# back to LVT until the share is under the level's limit.
+estimate_parasitics -placement
+set cell_count 0
+set fast_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} continue
+  incr cell_count
+  if {$flavour ne "SL"} continue
+  set slack 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
+  }
+  lappend fast_cells [list $slack $inst $master]
+}
+set excess [expr {[llength $fast_cells] - int($slvt_share * $cell_count / 100.0)}]
+set swapped 0
+foreach entry [lsort -real -decreasing -index 0 $fast_cells] {
+  lassign $entry slack inst master
+  if {$swapped >= $excess || $slack < $slvt_swap_slack} break
+  replace_cell [get_cells [$inst getName]] [get_lib_cells */[string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
+  incr swapped
+}
+puts [format "cells: %d of %d SLVT, %d back to LVT, %.1f%% left" [llength $fast_cells] $cell_count $swapped \
+  [expr {100.0 * ([llength $fast_cells] - $swapped) / $cell_count}]]
+
+detailed_placement
+check_placement -verbose
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+proc segment_ends {pattern} {
+  if {[string match port:* $pattern]} {
+    return [get_ports [string range $pattern 5 end]]
+  }
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [plain_name $inst]]} {
+      set cells [concat $cells [get_cells [$inst getName]]]
+    }
+  }
+  return $cells
+}
+foreach segment $ring_segments {
+  lassign $segment name from to
+  puts "segment $name"
+  set sources [segment_ends $from]
+  set targets [segment_ends $to]
+  report_checks -path_delay max -from $sources -to $targets -format end -group_path_count 3
+  report_checks -path_delay max -from $sources -to $targets -fields {slew cap fanout}
+}
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 1
+
+save_stage place
