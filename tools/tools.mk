@@ -1,0 +1,128 @@
+# Synthesis, layout, simulation and equivalence tools, and the rules that run them
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 8
+SIM_THREADS ?= 2
+
+SYNTH = $(GATESYN) tools/synth.tcl
+PNR = $(LAYPNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+SIM = $(POPPY) sim
+EQUIV = $(EQCHECK) --config
+
+SYNTH_VERSION := $(shell $(GATESYN) --version)
+
+# Content stamps
+# $(call content_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the files' contents or the words change, so a
+# rule that depends on STAMP reruns on a change of content, whatever the files' dates.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_SCRIPT_INPUTS = tools/synth.tcl /opt/signoff/sdc.tcl
+TILE_LIB ?= build/mkl_tile/views/mkl_tile_ss.lib
+
+build/mkl_tile/synth/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(TILE_RTL) constraints/mkl_tile.sdc $(SYNTH_SCRIPT_INPUTS),$(SYNTH_VERSION))
+
+# The top reads the tile's slow view once the layout flow has written it, and keeps the tile a black box
+# before. Once the view exists, make brings it up to date ahead of the top's synthesis.
+build/mkl_top/synth/inputs.sha256: FORCE $(wildcard $(TILE_LIB))
+	$(call content_stamp,$@,$(TOP_RTL) constraints/mkl_top.sdc $(SYNTH_SCRIPT_INPUTS) $(wildcard $(TILE_LIB)),$(SYNTH_VERSION))
+
+build/mkl_tile/synth/mkl_tile.v: build/mkl_tile/synth/inputs.sha256
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) mkl_tile $(@D) $(TILE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+build/mkl_top/synth/mkl_top.v: build/mkl_top/synth/inputs.sha256
+	SYNTH_THREADS=$(SYNTH_THREADS) TILE_LIB=$(TILE_LIB) $(SYNTH) mkl_top $(@D) $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# Equivalence of a netlist with the RTL
+# The checker refuses paths through the build link and inputs in its own folder, so each job runs in the
+# real folder with its inputs one level below.
+EQUIV_WALL_S ?= 3600
+SS_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*)
+SRAM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+
+equiv_dir = $(or $(realpath build),$(error build is not there))/$(1)/equiv
+
+# $(call equiv_job,LEVEL,NETLIST,RTL,CLOCKS)
+# A netlist from layout carries stitched chains that the RTL lacks, so scan_out leaves both designs there.
+define equiv_job
+	@rm -rf $(call equiv_dir,$(1)) && mkdir -p $(call equiv_dir,$(1))/in
+	$(if $(filter build/$(1)/synth/%,$(2)),cp $(2) $(call equiv_dir,$(1))/in/netlist.v,\
+	  python3 -c "$$drop_scan_out" $(2) $(call equiv_dir,$(1))/in/netlist.v)
+	cp -r build/$(1)/synth/stages $(call equiv_dir,$(1))/in/stages
+	$(GATESYN) ref --top $(1) $(if $(filter mkl_top,$(1)),--blackbox mkl_tile) $(addprefix --lib ,$(SS_LIBS) $(SRAM_LIBS)) \
+	    $(if $(filter build/$(1)/synth/%,$(2)),,--remove-port scan_out) \
+	    -o $(call equiv_dir,$(1))/in/ref.v --findings $(call equiv_dir,$(1))/in/ref.found $(3) \
+	    > $(call equiv_dir,$(1))/ref.log 2>&1
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: $(1)"; \
+	  echo "verilog_design2_top: $(1)"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SS_LIBS) $(SRAM_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(4)))]"; \
+	  $(if $(word 2,$(4)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: [in/stages]"; \
+	  echo "threads: $(SYNTH_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; } > $(call equiv_dir,$(1))/job.yaml
+	cd $(call equiv_dir,$(1)) && $(EQUIV) job.yaml > equiv.log 2>&1; status=$$?; tail -1 equiv.log; exit $$status
+endef
+
+# The top module of a netlist with scan_out turned into an inner wire
+define drop_scan_out
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(";", 1)
+head = re.sub(r",\s*scan_out\b", "", head)
+body = re.sub(r"\boutput(\s*\[[^]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", body, count=1)
+open(sys.argv[2], "w").write(head + ";" + body)
+endef
+export drop_scan_out
+
+comma := ,
+space := $(eval) $(eval)
+
+# EQUIV_TILE and EQUIV_TOP name the netlist to prove, the synthesized one by default.
+EQUIV_TILE ?= build/mkl_tile/synth/mkl_tile.v
+EQUIV_TOP ?= build/mkl_top/synth/mkl_top.v
+
+.PHONY: equiv-tile equiv-top
+equiv-tile: $(EQUIV_TILE) build/mkl_tile/synth/mkl_tile.v
+	$(call equiv_job,mkl_tile,$(EQUIV_TILE),$(TILE_RTL),clk)
+
+equiv-top: $(EQUIV_TOP) build/mkl_top/synth/mkl_top.v
+	$(call equiv_job,mkl_top,$(EQUIV_TOP),$(TOP_RTL),clk fclk)
+
+# Unit testbenches
+# tests/unit/NAME_tb.f lists the RTL and the testbench of module NAME_tb.
+UNIT_BENCHES = $(patsubst tests/unit/%_tb.f,%,$(wildcard tests/unit/*_tb.f))
+UNIT_SEED ?= 1
+
+.PHONY: unit
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-%: FORCE
+	@mkdir -p build/unit
+	@$(SIM) -f tests/unit/$*_tb.f --top $*_tb --seed $(UNIT_SEED) > build/unit/$*_tb.sim.log 2>&1 \
+	  || { tail -20 build/unit/$*_tb.sim.log; exit 1; }
+	@tail -1 build/unit/$*_tb.sim.log
