@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and got only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. A second review
+of the plan added cases C1 to C5, and D1 onwards are faults found while the
+specification was written. The table keeps the result. Bench runs are named
+by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - A start toggle whose two ends reset in different domains. After one
+       START and a finished tree, a reset of one side alone returns its
+       copy of the toggle to 0 and the other side sees an edge, which
+       starts a tree nobody asked for.
+     - serious
+     - Four-phase request and acknowledge on levels. Each side holds a
+       synchronized copy of the other side's reset, so a one-sided reset
+       returns both sides to idle.
+     - bench ``reset_handshake``: each reset alone and both together in
+       each cycle of the handshake
+   * - R2
+     - START, then a STATUS read in the next transfer shows idle because
+       busy returns through two synchronizers, and the driver writes a new
+       configuration into the running tree. A fabric reset mid-tree also
+       changed the configuration that the core was reading.
+     - serious
+     - BUSY is set by the START write in the fabric domain and cleared by
+       the returning acknowledge. The core copies the configuration when
+       it takes the request. START and configuration writes while busy get
+       ERROR.
+     - bench ``busy`` and ``fabric_reset``
+   * - R3
+     - The tile clock gate was enabled while the ring held a job, so the
+       edge that loads the first job of a tree was gated off and leaf 0
+       hashed stale state.
+     - serious
+     - The enable comes from the scheduler's next state, at least one cycle
+       ahead of the first load, and stays on through the last digest
+       capture.
+     - bench ``restart``; four-state simulation with no unknown in S at the
+       first load
+   * - R4
+     - ``col_ready`` as a synchronously reset flop stays high for the edge
+       after ``rst_n`` falls and takes a beat in reset. An extra
+       synchronizer on ``frst_n`` held the register file in reset for two
+       edges after the bus released it, and the first write was lost.
+     - serious
+     - The core reset synchronizer's output forces ``col_ready`` and
+       ``dig_valid`` low from assertion. ``frst_n`` is used as delivered.
+     - bench ``core_reset`` and ``fabric_reset``
+   * - R5
+     - A column of 275 blocks fills a bank without one whole leaf, so the
+       stream hangs.
+     - minor
+     - Length capped at 256 blocks after padding (COL_BEATS at most 1023).
+       A larger one is refused with ERROR and CFG_ERROR.
+     - bench ``shapes``: 1020 and 1023 beats run, 1024 is refused
+   * - R6
+     - One tree at a time can't show 16 cycles per permutation over the
+       whole tree, since the ring fills and drains.
+     - serious
+     - The figure is measured over the steady part of the tree, as the
+       specification defines it. The whole-tree figure is printed too.
+     - bench ``workload`` prints both
+   * - R7
+     - A leaf started with only block 0 written. The commit unit pauses,
+       and when the position comes due there is no block.
+     - serious
+     - A leaf starts only once its whole column is in the column memory.
+     - bench ``backpressure``: a pause of several hundred cycles
+       mid-column
+   * - R8
+     - The plan spoke of six tile segments, while its own table gives
+       eight.
+     - minor
+     - Wording fixed: five inverse, one affine, two MDS.
+     - bench ``timing``: a one-block and a two-block leaf differ by exactly
+       160 cycles
+   * - R9
+     - With SP at mid-height the farthest broadcast pin is about 430 um
+       away, which leaves a few tens of ps in 680 ps. Moving SP can't help.
+     - serious
+     - LVT or SLVT port and spine flops, trunks on M7 in the middle of the
+       spine, SLVT repeaters, and a trial route of one broadcast bit.
+     - run of the top's placed timing with the tile's timing view
+   * - R10
+     - A 72 um spine has too few M7 tracks for the 1,152 ring wires below
+       SP and the 1,800 wires between rows 1 and 2.
+     - serious
+     - Spine widened to 92 um, broadcast on M7, collect on M5, capacity
+       constants made beside tiles 8 to 11.
+     - run of the top's global route with its congestion map
+   * - R11
+     - ``absorb_in`` and ``ctl_*`` from the south band need 526 to 644 um
+       to reach rows 5 and 6.
+     - minor
+     - A mid-spine register stage, outside the ring.
+     - run of the top's placed timing at SS
+   * - R12
+     - The MDS row pair is about 24,500 XOR2 without sharing, which makes
+       the tile about 33,000 cells.
+     - minor
+     - The MDS is written as one constant product per input slot, so that
+       synthesis shares terms. The outline follows the first count.
+     - run of the tile's first synthesis
+   * - C1
+     - Final coefficients outside the tile-pair form. The one hardened
+       tile holds 48 of the 576 coefficients, so a matrix whose rows for
+       tile 1 are not tile 0's applied to permuted inputs can't be built
+       from the parameter file, and every digest would be wrong.
+     - serious
+     - The specification makes the form a condition on the final values,
+       and the constants generator refuses a matrix outside it, so no
+       wrong tile can be built silently. Twelve tile masters, which the
+       suggested fix needs, contradict the one hardened tile that the
+       requirements fix, so that fix is left open.
+     - the generator's self-test of the form check (``model/test_model.py``)
+   * - C2
+     - A fabric reset alone mid-tree clears BUSY, and a new START then
+       overwrites the running tree's configuration.
+     - serious
+     - The core takes a request only when idle. BUSY includes the
+       synchronized acknowledge, which stays high while the core runs,
+       and reads 1 for the first two cycles after ``frst_n`` rises.
+     - bench ``fabric_reset``
+   * - C3
+     - A START written while the fabric's copy of the core reset is still
+       active is acknowledged and then lost.
+     - serious
+     - BUSY reads 1 while that copy is active and for two cycles after, and
+       a START then gets ERROR.
+     - bench ``core_reset`` and ``reset_handshake``
+   * - C4
+     - The top's drop check has no load for the twelve tiles, so both
+       levels can pass while the real drop exceeds the limit.
+     - serious
+     - The top's drop analysis loads each tile with the power of the
+       tile's own sign-off run, and the split is checked by our own
+       script.
+     - the top's sign-off run and the drop-split check
+   * - C5
+     - A bank refilled only after all its blocks have been read leaves
+       eight positions idle for about 850 cycles with 23-block leaves.
+     - serious
+     - A leaf's area is rewritten once the leaf stored there has been read,
+       counted leaf by leaf across both banks. Block reads go first and
+       hold the column beat off for that cycle.
+     - bench ``long_leaves`` and the second tree of ``workload``
+   * - D1
+     - The digest store is single-port. A child read for a node start and
+       the write of a finishing digest can fall in one cycle, and bursts
+       of finishing jobs leave no free cycle for the reads.
+     - serious
+     - Writes go first, children are staged ahead in free cycles, and a
+       node starts only once its children are staged.
+     - bench ``deep`` and ``workload``
+   * - D2
+     - A configuration write in the first cycle after ``frst_n`` rises
+       must be taken (R4), but BUSY must read 1 then (C2).
+     - minor
+     - The post-reset window refuses only START. Configuration writes are
+       refused only while the handshake is active.
+     - bench ``fabric_reset``

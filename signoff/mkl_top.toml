@@ -1,0 +1,140 @@
+include = "signoff/mkl_top.limits.toml"
+design = "designs/mkl_top.json"
+
+[files]
+synth = "build/mkl_top/synth/mkl_top.v"
+def = "build/mkl_top/final.def"
+gds = "build/mkl_top/final.gds"
+
+# Port budgets beside the specification's
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fclk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "col_ready"
+modes = ["func"]
+output_ns = [0.0, 0.272]
+
+[[timing.port]]
+name = "dig_ready"
+modes = ["func"]
+input_ns = [0.0, 0.306]
+
+# Shift mode keeps the functional budgets at its own period.
+[[timing.port]]
+name = "col_*"
+modes = ["shift"]
+input_ns = [0.0, 0.306]
+output_ns = [0.0, 0.272]
+
+[[timing.port]]
+name = "dig_*"
+modes = ["shift"]
+input_ns = [0.0, 0.306]
+output_ns = [0.0, 0.272]
+
+[[timing.port]]
+name = "h*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# Scan ports take half of their clock's period on each side.
+[[timing.port]]
+name = "scan_in[127]"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "scan_out[127]"
+modes = ["func"]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.34]
+output_ns = [0.0, 0.34]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mkl_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mkl_top.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "mkl_tile"
+lef = "build/mkl_tile/views/mkl_tile.lef"
+gds = "build/mkl_tile/final.gds"
+lib = { slow = "build/mkl_tile/views/mkl_tile_ss.lib", typical = "build/mkl_tile/views/mkl_tile_tt.lib", fast = "build/mkl_tile/views/mkl_tile_ff.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset asserts at any time and is released through u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2*"]
+to = ["u_ahb_regs.u_core_reset_sync.*"]
+reason = "the fabric side takes the core reset through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["frst_n"]
+to = ["u_start_core.u_fabric_reset_sync.*", "u_ahb_regs.u_ack_sync.*"]
+reason = "the core side takes the fabric reset through a reset synchronizer, and it clears the fabric's acknowledge synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["frst_n"]
+reason = "the bus releases frst_n on an fclk edge (AMBA), so the register file uses it as delivered, as a synchronous reset and in hreadyout"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.req*", "u_start_core.ack*"]
+reason = "the start request and acknowledge are levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.col_beats*", "u_ahb_regs.tree_log*"]
+reason = "the configuration holds still while the request or acknowledge is high, and the core copies it only once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_start_core.col_error_held*"]
+reason = "the core holds COL_ERROR from the end of a tree to the next start, and the fabric takes it when the synchronized acknowledge falls"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow; the RTL ties the top's scan outputs low"
