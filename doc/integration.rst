@@ -1,0 +1,284 @@
+Integration notes
+=================
+
+``mkl_top`` is delivered to the accelerator's top level as a hard block of
+204.60 x 826.20 um. Both of its streams use the south edge, which abuts the
+commit unit, its signals route on M1 to M7, and it takes its supply on M9.
+Inside it holds twelve copies of the hardened tile ``mkl_tile`` and twelve
+SRAMs (eight ``fakeram_256x128`` and four ``fakeram_256x64``). The sizes and
+margins behind the layout are derived in :doc:`floorplan`, and the behaviour
+at the ports and registers is given in :doc:`interface`.
+
+Hand-off views
+--------------
+
+Each level is built in stages, and every stage writes under
+``build/<level>/`` (``build/mkl_tile`` or ``build/mkl_top``). The flow now
+reaches placement at both levels. The views that exist, and those that have
+no make target yet, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 22 44
+
+   * - view
+     - level
+     - make target
+     - file
+   * - synthesized netlist
+     - both
+     - ``synth-tile``, ``synth-top``
+     - ``build/mkl_tile/synth/mkl_tile.v``, ``build/mkl_top/synth/mkl_top.v``
+   * - placed netlist and DEF, with the scan chains stitched
+     - both
+     - ``place-tile``, ``place-top``
+     - ``build/<level>/place.v``, ``build/<level>/place.def``
+   * - LEF abstract
+     - tile
+     - ``mkl_tile-views``
+     - ``build/mkl_tile/views/mkl_tile.lef``
+   * - Liberty at SS, TT and FF
+     - tile
+     - ``mkl_tile-views``
+     - ``build/mkl_tile/views/mkl_tile_ss.lib``, ``mkl_tile_tt.lib``,
+       ``mkl_tile_ff.lib``
+   * - SDC
+     - both
+     - none, kept as sources
+     - ``constraints/mkl_tile.sdc``, ``constraints/mkl_top.sdc``
+   * - GDS
+     - both
+     - none yet
+     - the sign-off configurations read ``build/<level>/final.gds`` and
+       ``build/<level>/final.def``
+   * - SPEF
+     - both
+     - none yet
+     -
+   * - LEF abstract and Liberty
+     - top
+     - none yet
+     -
+
+``place-tile`` and ``place-top`` are the Makefile's short names for the
+layout targets ``mkl_tile-place`` and ``mkl_top-place`` of
+``flow/flow.mk``, and ``floorplan-tile`` and ``floorplan-top`` stop one stage
+earlier. The tile's views are written from its placed database (the stage
+that ``TILE_VIEW_STAGE`` names), one corner in each session and without the
+constraints' driving cells. Until they are written from the routed tile,
+every top figure that rests on them is an estimate.
+
+The SDC files hold both modes, ``func`` and ``shift``, chosen by
+``SIGNOFF_MODE`` (a Tcl variable or an environment variable, ``func`` when
+neither is set). They count the port budgets from the mean clock arrival at
+the block's registers through ``at_mean_arrival``, which they take from the
+sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), so they can only be
+read where that helper is installed.
+
+Pins
+----
+
+The south edge carries the two streams and nothing else. Its 410 pins are
+spread from 10.225 to 194.375 um at a pitch of 0.450 um and alternate
+between M5 and M7. From west to east they follow the commit unit's order,
+with every bus in ascending bit order:
+
+======================  =====  ====================
+ports                   pins   x (um)
+======================  =====  ====================
+``col_valid``           1      10.225
+``col_last``            1      10.675
+``col_ready``           1      11.126
+``col_data[127:0]``     128    11.576 to 68.757
+``dig_valid``           1      69.207
+``dig_ready``           1      69.657
+``dig_level[4:0]``      5      70.108 to 71.909
+``dig_index[15:0]``     16     72.359 to 79.112
+``dig_data[255:0]``     256    79.563 to 194.375
+======================  =====  ====================
+
+This order is defined in ``flow/pins/generate.py``, which writes
+``flow/pins/mkl_top_south.pins`` with a line for each pin (port, edge,
+position in um and layer). The generator takes the die width from the
+settings of both levels, keeps 10 um free at each end of the edge, and uses the layers
+of ``stream_layers`` in ``flow/mkl_top.tcl``. Make runs it again whenever the
+generator or either settings file changes, so the file is not edited by
+hand. A change of the commit unit's order belongs in the generator.
+
+The other 350 ports are placed by the pin placer within fixed stretches of
+the west and east edges, and their exact positions are in the top's DEF:
+
+* ``clk``, ``rst_n``, ``fclk``, ``frst_n`` and the AHB ports on the west edge,
+  from 20 to 150 um above the south edge.
+* ``scan_in`` and ``scan_out`` bits 96 to 127 on the east edge, from 20 to
+  150 um, and ``scan_en`` on the east edge from 150 to 160 um.
+* The chains of each tile (bits 8t to 8t+7) on the die edge of the tile's
+  column, west for even tiles and east for odd ones, from 165 um up to
+  5 um below the north edge.
+
+Clocks and resets
+-----------------
+
+The targets are set at SS (0.63 V, 100 C), and hold must also be met at FF.
+The two clocks are asynchronous to each other:
+
+=======  ===========  ===========  ===============  ==============  =============================
+clock    ``func``     ``shift``    setup            hold            drives
+                                   uncertainty      uncertainty
+=======  ===========  ===========  ===============  ==============  =============================
+clk      680 ps       10 ns        20 ps            8 ps            ring, scheduler, SRAMs and
+                                                                    both streams
+fclk     2.5 ns       10 ns        60 ps            8 ps            AHB register file
+=======  ===========  ===========  ===============  ==============  =============================
+
+The block builds its own clock trees from its ``clk`` and ``fclk`` pins, and
+the tile clocks are gated inside it. Because the port budgets count from the
+mean clock arrival at the block's registers, the accelerator's clock at the
+commit unit must be aligned with that arrival rather than with the clock pin.
+The insertion delay is not known until the block has a clock tree.
+
+=========  ======  ============  ============================  ================
+reset      active  assertion     deassertion                   minimum low
+=========  ======  ============  ============================  ================
+rst_n      low     asynchronous  any time, synchronized by     3 ``clk`` cycles
+                                 two flops inside
+frst_n     low     asynchronous  synchronous to ``fclk``, as   2 ``fclk`` cycles
+                                 the AMBA rule requires
+=========  ======  ============  ============================  ================
+
+``frst_n`` is used as delivered, so the accelerator must release it on an
+``fclk`` edge. Flip-flops reset synchronously, so each clock must run while
+its reset is low. The constraints bound ``rst_n`` to one ``clk`` period from
+its pin and ``frst_n`` to one ``fclk`` period. What each reset does, alone
+and together, is given in :doc:`interface`.
+
+Port timing
+-----------
+
+Each budget is the time that the logic outside the block takes. An input
+arrives that long after the clock edge, and an output must be at its pin that
+long before the next edge. The constraints assume a ``BUFx2_ASAP7_75t_R``
+driving every input and a ``BUFx4_ASAP7_75t_R`` driving each clock pin, and a
+load of 4 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 10 17 17
+
+   * - ports
+     - clock
+     - dir
+     - ``func``
+     - ``shift``
+   * - ``col_valid``, ``col_data``, ``col_last``, ``dig_ready``
+     - clk
+     - in
+     - 306 ps
+     - 306 ps
+   * - ``col_ready``, ``dig_valid``, ``dig_data``, ``dig_level``,
+       ``dig_index``
+     - clk
+     - out
+     - 272 ps
+     - 272 ps
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hburst``, ``hprot``, ``hwdata``, ``hready``
+     - fclk
+     - in
+     - 1.25 ns
+     - 1.25 ns
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - fclk
+     - out
+     - 1.25 ns
+     - 1.25 ns
+   * - ``scan_in[126:0]``, ``scan_en``
+     - clk
+     - in
+     - 340 ps
+     - 5 ns
+   * - ``scan_out[126:0]``
+     - clk
+     - out
+     - 340 ps
+     - 5 ns
+   * - ``scan_in[127]``, ``scan_out[127]``
+     - fclk
+     - in, out
+     - 1.25 ns
+     - 5 ns
+
+The minimum delay outside is 0 for every port. In ``func`` the scan ports
+carry no data, so their setup is not checked there and their hold is. The
+tile's own budgets (560 ps in and 540 ps out) split the spine's segments
+inside the block and are derived in :doc:`floorplan`.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched after the first
+placement, so the synthesized netlists have no chains and the placed ones
+do. ``scan_en`` must be held at 0 in normal operation. In ``shift`` it is 1,
+both clocks run at 10 ns, and the tile clock gates are held open by their
+test enable.
+
+==========  ===================================  ======  =============
+scan bits   chains                               clock   flops a chain
+==========  ===================================  ======  =============
+0 to 95     tile t, chain c at bit 8t+c          clk     211 or 212
+96 to 126   the top's ``clk`` chains             clk     379 or 380
+127         the top's ``fclk`` chain             fclk    64
+==========  ===================================  ======  =============
+
+No chain crosses a tile boundary. ASAP7's scan flops have only an inverted
+output, so each chain inverts its data at every flop, and the top's chains
+shift their falling-edge flops first. The 10 synchronizer flops with an
+asynchronous reset are not in any chain. The top's chains are 31 as
+``flow/mkl_top.tcl`` stands, and their length is over the 300 flops that a
+chain may have (see :doc:`floorplan`).
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
+straps, 1.600 um wide and running the height of the core. There are seven of
+each net, with the ``VSS`` straps centred at 5.08 + 32.40 k um and the
+``VDD`` straps 3.20 um east of them (k = 0 to 6). M8 straps of the same width
+and pitch run east to west beneath them.
+
+The block's static drop budget is 2.5% per rail, 2.0% in the top's grid and
+0.5% in each tile's. The top's share is counted from the accelerator's bumps,
+which must land on the M9 straps, down to the tiles' M6 pins. Any drop in
+the accelerator's supply before the bumps comes on top of the 2.5%. The
+analysis counts 5 mW for each ``fakeram_256x128`` and 3 mW for each
+``fakeram_256x64``.
+
+SRAM timing
+-----------
+
+The SRAMs have a single Liberty view, at typical conditions. The constraints
+derate their delays by 10% either way and grow their setup and hold checks by
+10% at every corner. A read takes 218 ps from the clock in that view, which
+the late derate makes 240 ps, and every SRAM output is registered before any
+logic. All timing on SRAM paths, at SS and at FF, and the SRAMs' share of the
+power are estimates.
+
+Registers
+---------
+
+The register file is a zero-wait-state AHB-Lite slave on ``fclk``. Its map,
+its responses and the start handshake are given in :doc:`interface`.
+
+Open items
+----------
+
+The figures below are those of the run records, and neither level is signed
+off.
+
+* The flow ends at placement at both levels, so there is no clock tree,
+  routing, GDS, SPEF or view of the top yet.
+* At the top's trial global route (``top_groute_01``), SP to P_in misses by
+  11 ps and the mid-spine paths by up to 59 ps (estimates).
+* The top's 31 ``clk`` chains hold 379 or 380 flops each, against 300.
+* Hold, the IR drop and the slice distance after routing have not been
+  checked.
