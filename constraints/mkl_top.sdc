@@ -74,17 +74,17 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan ports
-# Bit 127 is the fclk chain, the others are clk chains.
+# Bit 143 is the fclk chain, the others are clk chains.
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 127} {incr bit} {
+for {set bit 0} {$bit < 143} {incr bit} {
     lappend core_scan_in "scan_in\[$bit\]"
     lappend core_scan_out "scan_out\[$bit\]"
 }
 set core_scan_in [get_ports $core_scan_in]
 set core_scan_out [get_ports $core_scan_out]
-set fabric_scan_in [get_ports {scan_in[127]}]
-set fabric_scan_out [get_ports {scan_out[127]}]
+set fabric_scan_in [get_ports {scan_in[143]}]
+set fabric_scan_out [get_ports {scan_out[143]}]
 set_input_delay {*}$core -max [expr {$clk_period / 2}] [concat $core_scan_in [get_ports scan_en]]
 set_input_delay {*}$core -min 0 [concat $core_scan_in [get_ports scan_en]]
 set_output_delay {*}$core -max [expr {$clk_period / 2}] $core_scan_out

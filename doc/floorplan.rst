@@ -355,10 +355,11 @@ replace, so every chain inverts its data at each stage.
 The top has 11,837 flops. The 10 synchronizer flops with an asynchronous
 reset stay out of scan, which leaves 11,763 scan flops on ``clk`` and 64 on
 ``fclk``. The number of the top's chains follows this first synthesis.
-``flow/mkl_top.tcl`` gives 31 ``clk`` chains (scan bits 96 to 126) and one
-``fclk`` chain (bit 127). Each ``clk`` chain takes an equal share of the
+At 300 flops a chain, 11,763 flops need at least 40 chains, and we give the
+top 47 ``clk`` chains (scan bits 96 to 142), about 250 flops each, and one
+``fclk`` chain (bit 143). Each ``clk`` chain takes an equal share of the
 flops from south to north and runs through it in 4 um strips, with its
 falling-edge flops first, and no chain ends on a synchronizer's first stage.
-At 300 flops a chain, 11,763 flops need at least 40 chains, and the 31
-chains come out at 379 or 380 flops each (``top_place_05``, see
-``runs/top_scan_chains.rst``). The ``fclk`` chain has 64 flops.
+The first placement had only 31 chains, which came out at 379 or 380 flops
+each (``top_place_05``, see ``runs/top_scan_chains.rst``). The ``fclk``
+chain has 64 flops.

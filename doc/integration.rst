@@ -110,7 +110,7 @@ the west and east edges, and their exact positions are in the top's DEF:
 
 * ``clk``, ``rst_n``, ``fclk``, ``frst_n`` and the AHB ports on the west edge,
   from 20 to 150 um above the south edge.
-* ``scan_in`` and ``scan_out`` bits 96 to 127 on the east edge, from 20 to
+* ``scan_in`` and ``scan_out`` bits 96 to 143 on the east edge, from 20 to
   150 um, and ``scan_en`` on the east edge from 150 to 160 um.
 * The chains of each tile (bits 8t to 8t+7) on the die edge of the tile's
   column, west for even tiles and east for odd ones, from 165 um up to
@@ -192,17 +192,17 @@ load of 4 fF on every output.
      - out
      - 1.25 ns
      - 1.25 ns
-   * - ``scan_in[126:0]``, ``scan_en``
+   * - ``scan_in[142:0]``, ``scan_en``
      - clk
      - in
      - 340 ps
      - 5 ns
-   * - ``scan_out[126:0]``
+   * - ``scan_out[142:0]``
      - clk
      - out
      - 340 ps
      - 5 ns
-   * - ``scan_in[127]``, ``scan_out[127]``
+   * - ``scan_in[143]``, ``scan_out[143]``
      - fclk
      - in, out
      - 1.25 ns
@@ -226,16 +226,15 @@ test enable.
 scan bits   chains                               clock   flops a chain
 ==========  ===================================  ======  =============
 0 to 95     tile t, chain c at bit 8t+c          clk     211 or 212
-96 to 126   the top's ``clk`` chains             clk     379 or 380
-127         the top's ``fclk`` chain             fclk    64
+96 to 142   the top's ``clk`` chains             clk     about 250
+143         the top's ``fclk`` chain             fclk    64
 ==========  ===================================  ======  =============
 
 No chain crosses a tile boundary. ASAP7's scan flops have only an inverted
 output, so each chain inverts its data at every flop, and the top's chains
 shift their falling-edge flops first. The 10 synchronizer flops with an
-asynchronous reset are not in any chain. The top's chains are 31 as
-``flow/mkl_top.tcl`` stands, and their length is over the 300 flops that a
-chain may have (see :doc:`floorplan`).
+asynchronous reset are not in any chain. The top's chain count follows its
+first synthesis (see :doc:`floorplan`).
 
 Power
 -----
@@ -279,6 +278,5 @@ off.
   routing, GDS, SPEF or view of the top yet.
 * At the top's trial global route (``top_groute_01``), SP to P_in misses by
   11 ps and the mid-spine paths by up to 59 ps (estimates).
-* The top's 31 ``clk`` chains hold 379 or 380 flops each, against 300.
 * Hold, the IR drop and the slice distance after routing have not been
   checked.

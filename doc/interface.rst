@@ -26,8 +26,8 @@ dig_level       5     clk    tree level of the digest, 0 for a leaf
 dig_index       16    clk    index within the level
 hsel .. hrdata        fclk   AHB-Lite slave, see below
 scan_en         1            scan shift enable
-scan_in         128          scan chain inputs
-scan_out        128          scan chain outputs
+scan_in         144          scan chain inputs
+scan_out        144          scan chain outputs
 =============== ===== ====== ==================================================
 
 The AHB-Lite ports are ``hsel``, ``haddr[7:0]``, ``htrans[1:0]``,
@@ -36,7 +36,7 @@ The AHB-Lite ports are ``hsel``, ``haddr[7:0]``, ``htrans[1:0]``,
 ``hrdata[31:0]`` out. ``hburst`` and ``hprot`` are accepted and not used.
 
 Scan bits 0 to 95 are the tiles' chains, tile ``t`` chain ``c`` at bit
-``8t + c``. Bits 96 to 126 are the top's ``clk`` chains and bit 127 its
+``8t + c``. Bits 96 to 142 are the top's ``clk`` chains and bit 143 its
 ``fclk`` chain. In functional mode ``scan_en`` is 0.
 
 Streams
@@ -96,15 +96,26 @@ offset  name      access fields
 ======= ========= ====== =====================================================
 
 An ERROR response takes two cycles, the first with ``hreadyout`` low and
-both with ``hresp`` high. Every other response is OKAY with ``hreadyout``
-high. While ``frst_n`` is low, ``hreadyout`` is high and ``hresp`` low.
+both with ``hresp`` high, and a transfer presented in the second cycle is
+taken. Every other response is OKAY with ``hreadyout`` high. While
+``frst_n`` is low, ``hreadyout`` is high, and ``hresp`` is low from the first
+``fclk`` edge after ``frst_n`` falls. ``htrans`` SEQ is taken as NONSEQ.
+
+Each transfer is judged against the state that the data phase ending at the
+same edge leaves, so a read right after a write returns the new value, and
+a START right after a configuration write is checked against the new
+configuration. Writes to ID and to addresses from 0x14 up get OKAY and
+change nothing. COL_BEATS and TREE_LOG keep every bit written, and their
+range is checked only at a START. Both reset to 0, so a START before they
+are written gets ERROR and sets CFG_ERROR.
 
 Starting a tree
 ~~~~~~~~~~~~~~~
 
 A write to CTRL is decided in its address phase:
 
-* while BUSY is 1, it gets ERROR and changes nothing;
+* while BUSY is 1, it gets ERROR and changes nothing, whatever its data
+  (BUSY wins over the range check, so CFG_ERROR is not set then);
 * with COL_BEATS outside 1 to 1023 or TREE_LOG above 16, it gets ERROR and
   sets CFG_ERROR;
 * otherwise it gets OKAY, and if ``hwdata[0]`` is 1 it starts a tree and
@@ -140,7 +151,16 @@ START then reset  if the core has not yet taken the request, no tree starts;
 ================= ============================================================
 
 A START that gets OKAY either starts exactly one tree or, when ``rst_n``
-ends it, sets ABORTED. No reset creates a start. ``rst_n`` must be low for
+ends it, sets ABORTED. No reset creates a start. ABORTED is set at the first
+``fclk`` edge at which the fabric sees the core reset, if a request is
+pending or acknowledged. A core reset within about two ``fclk`` cycles after
+a tree's acknowledge falls can therefore report ABORTED rather than DONE,
+although every digest of that tree has left. DONE is set at the edge at
+which BUSY clears, and COL_ERROR is taken from the core at the same edge.
+When software clears a flag in the cycle that sets it, the flag is set.
+The core's request synchronizer is cleared by the core reset, and the
+fabric's copy of the core reset is taken from the core's own reset
+synchronizer, so BUSY covers the core reset until the core has left it. ``rst_n`` must be low for
 at least 3 ``clk`` cycles and ``frst_n`` for at least 2 ``fclk`` cycles.
 The first AHB transfer after ``frst_n`` rises is taken, and a write to
 COL_BEATS or TREE_LOG there reads back.
@@ -153,9 +173,10 @@ requests that meet               outcome
 ================================ =============================================
 column beat and block read on    the read goes first; ``col_ready`` is low in
 one bank in one cycle            that cycle and the beat waits
-digest write and child read on   they never meet: the scheduler starts a node
-the digest store                 only at a load whose child reads fall in
-                                 cycles without a store write
+digest write and child read on   the write goes first; the store reads a
+the digest store                 ready node's children ahead, in cycles
+                                 without a write, into one of three staging
+                                 entries, and a node starts only once staged
 two ready nodes and one free     the older node, in the order they became
 ring position                    ready
 ready node and ready leaf        the node

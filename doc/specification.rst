@@ -250,6 +250,44 @@ level finish in index order.
 A tree ends when its root digest has left on the digest stream. The next
 tree may start only after that, so the ring drains between trees.
 
+Timing of a load
+~~~~~~~~~~~~~~~~
+
+For a job that is at S in cycle ``c``, the top works 8 cycles ahead:
+
+======== ==================================================================
+cycle    step
+======== ==================================================================
+``c-8``  the load is decided; the block read, the node take and the FIFO
+         reservation are issued
+``c-4``  the column memory's block arrives (read latency 4), and the absorb
+         word is formed: block or children, each XOR the rate part of
+         ``K0``, or zero
+``c-3``  the south band holds the absorb word, ``ctl_keep`` and the
+         capacity code
+``c-2``  the mid-spine stage drives ``absorb_in`` and ``ctl_keep``; tiles 8
+         to 11 get zero, ``K0``, ``CAP_LEAF ^ K0`` or ``CAP_NODE ^ K0``
+``c``    the digest of a job that ended at the load is read from tiles 0 to 3
+``c+1``  the digest is pushed into the FIFO, and written into the store
+         below level ``k``
+``c+4``  ``ctl_binv`` reaches the tiles (1 in even half-rounds)
+``c+6``  SP takes ``sbox_out ^ SPINE_CONST[h]`` at the end of the cycle
+======== ==================================================================
+
+An idle position loads ``keep = 0`` with a zero absorb word, so its S holds
+zero. The tile clock gates open at ``c-6`` before the first load into an
+idle ring and close two cycles after the edge that captures the last
+digest. ``tree_done`` follows the root's transfer on the digest stream by
+one cycle.
+
+The digest FIFO holds 12 digests. A start reserves an entry 8 cycles before
+its load, while the job that ended at the same position still holds its own
+entry until its digest leaves, so ten positions that finish in ten
+consecutive cycles would need 20 entries never to refuse a start. With 12,
+a tree of 512 one-block leaves refused 7 starts (16.007 cycles per
+permutation), and leaves of four or more blocks, whose ends are spread out,
+refused none. We keep 12 entries, because each entry is 277 flops.
+
 Throughput
 ~~~~~~~~~~
 
@@ -258,8 +296,11 @@ position is busy. A tree also costs a fill of about 160 cycles and a drain of
 about 160 cycles for each level above the last leaf, since the nodes on the
 path to the root run one after another. The bench measures the steady part
 of a tree: from the cycle in which the tenth ring position gets its first
-job to the start of the last block of the tree's last leaf. Over that window
-it counts the busy position-cycles and reports::
+job to the start of the tree's last leaf. After that start no leaf is left
+to fill a position that comes free, so the rest of the tree belongs to the
+drain. Over the window the bench counts the busy position-cycles, which it
+reconstructs from the digests' times (a leaf of ``P`` blocks holds its
+position for ``160 P`` cycles, a node for 160), and reports::
 
     cycles_per_permutation = 16 * (10 * window_cycles) / busy_position_cycles
 
@@ -291,8 +332,12 @@ read in order this is a count: the writer may start leaf ``j`` only while
 beat is written, while later leaves still fill the same bank.
 
 A block read uses all four SRAMs of its bank in one cycle, and has priority.
-In a cycle in which the bank that the writer fills is read, the writer takes
-no beat, and ``col_ready`` is low.
+A read request is registered before it reaches the SRAMs, so ``col_ready``
+is low in the cycle after a request for the bank that the writer fills, and
+a beat taken in cycle ``t`` is written in ``t+1``. The block is valid 4
+cycles after its request. The writer starts 11 cycles after ``tree_start``,
+once ``P`` and ``Q`` are computed, and a leaf counts as ready 2 cycles after
+its last beat.
 
 Leaves of up to 25 blocks give ``2Q >= 20``, which covers the ten leaves in
 the ring, the one being written and nine ready. Longer leaves are correct
@@ -315,8 +360,10 @@ Digest store
 Four ``fakeram_256x64`` hold 256 digests of 256 bits. Digest ``(l, i)`` for
 ``l < k`` is written at address ``16*(l mod 16) + (i mod 16)``, and a valid
 bit per address marks it live. When a digest is written and its sibling is
-live, the parent becomes ready and joins the ready-node queue. A node's
-start reads both children and clears their valid bits.
+live, the parent becomes ready and joins the ready-node queue (16 deep).
+Writes go first. In cycles without a write the store reads the children of
+the oldest ready nodes into three staging entries, and a node can start
+only once it is staged. A start clears the children's valid bits.
 
 The store never overwrites a live entry. At each level, digests finish in
 index order, so at most one left child waits for its sibling. Every ready
@@ -401,7 +448,7 @@ Scan
 
 Scan is inserted after the floorplan. Chains have at most 300 flops and one
 clock domain each, and none crosses a tile boundary. Each tile brings its
-8 chains to the top's scan ports, and the top adds 31 chains in ``clk`` and
+8 chains to the top's scan ports, and the top adds 47 chains in ``clk`` and
 one in ``fclk``. In ``func`` the constraints hold ``scan_en`` at 0, and in
 ``shift`` at 1, with both clocks at 10 ns.
 

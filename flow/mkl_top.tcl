@@ -52,7 +52,7 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set pin_regions {
   {{^(clk|rst_n|fclk|frst_n|h)} left:20-150}
-  {{^scan_(in|out)\[(9[6-9]|1[0-2][0-9])\]$} right:20-150}
+  {{^scan_(in|out)\[(9[6-9]|1[0-3][0-9]|14[0-3])\]$} right:20-150}
   {{^scan_en$} right:150-160}
 }
 set tile_scan_edges {left right}
@@ -80,9 +80,16 @@ set macro_grids [list \
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_supply_layer M9
+set layer_adjustment 0.25
+set droute_iterations 64
+
+# fill
+# Each flavour needs its own, since the fill takes the implant of its neighbours.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # scan
-set scan_chains {clk {96 97 98 99 100 101 102 103 104 105 106 107 108 109 110 111 112 113 114 115 116 117 118 119 120 121 122 123 124 125 126} fclk {127}}
+set scan_chains {clk {96 97 98 99 100 101 102 103 104 105 106 107 108 109 110 111 112 113 114 115 116 117 118 119 120 121 122 123 124 125 126 127 128 129 130 131 132 133 134 135 136 137 138 139 140 141 142} fclk {143}}
 set scan_max_length 300
 set scan_exclude {}
 set synchronizer_first_stage {sync\.stage1}

@@ -30,7 +30,7 @@ TARGETS = {
         "channel_max": 10.0,
         "spine": 92.0,
         "spine_tolerance": 8.0,
-        "chains": {**{b: "clk" for b in range(96, 127)}, 127: "fclk"},
+        "chains": {**{b: "clk" for b in range(96, 143)}, 143: "fclk"},
         "tile_chains": 8,
     },
 }

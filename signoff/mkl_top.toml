@@ -46,12 +46,12 @@ output_ns = [0.0, 1.25]
 
 # Scan ports take half of their clock's period on each side.
 [[timing.port]]
-name = "scan_in[127]"
+name = "scan_in[143]"
 modes = ["func"]
 input_ns = [0.0, 1.25]
 
 [[timing.port]]
-name = "scan_out[127]"
+name = "scan_out[143]"
 modes = ["func"]
 output_ns = [0.0, 1.25]
 
