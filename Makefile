@@ -10,6 +10,7 @@ all: synth
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 
 # Synthesis
 synth: synth-tile synth-top
