@@ -203,7 +203,7 @@ def main():
     parser.add_argument("--black-box", action="append", default=[], metavar="NETLIST",
                         help="a hardened block's netlist, whose module stands as a black box")
     parser.add_argument("--work", type=Path, help="default: build/checks/scan_shift/LEVEL")
-    parser.add_argument("--sim", default=os.environ.get("SIM", "poppy sim"))
+    parser.add_argument("--sim", default=os.environ.get("SIM"), required="SIM" not in os.environ)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--pattern-bits", type=int, default=64)
     args = parser.parse_args()

@@ -188,7 +188,7 @@ def main():
     parser.add_argument("--design", type=Path, default=ROOT / "designs" / "mkl_top.json")
     parser.add_argument("--rtl-dir", type=Path, help="a copy of rtl/ to run in its place")
     parser.add_argument("--work", type=Path, default=Path("build/checks/xprop"))
-    parser.add_argument("--sim", default=os.environ.get("SIM", "poppy sim"))
+    parser.add_argument("--sim", default=os.environ.get("SIM"), required="SIM" not in os.environ)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout-cycles", type=int, default=2000)
     parser.add_argument("--tail-cycles", type=int, default=50)
