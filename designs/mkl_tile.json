@@ -41,11 +41,24 @@
       "tb/mkl_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 30,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=shapes +seed=2",
+      "+test=col_errors +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=busy +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=fabric_reset +seed=7",
+      "+test=reset_handshake +seed=8",
+      "+test=restart +seed=9",
+      "+test=deep +seed=10",
+      "+test=long_leaves +seed=11",
+      "+test=timing +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
