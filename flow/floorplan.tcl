@@ -24,6 +24,32 @@ source $platform/openRoad/make_tracks.tcl
 routing_layers
 
 source flow/macros.tcl
+
+# Tiles on the grid that their pin layers' tracks share
+# The tile's pins lie on its own tracks, so the router reaches them only where
+# the tile's origin falls on a multiple of each pin layer's track pitch here.
+if {[info exists tile_rows]} {
+  proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
+  set grid 1
+  foreach mterm [$tile getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set ys [[$block findTrackGrid [$shape getTechLayer]] getGridY]
+        set pitch [expr {[lindex $ys 1] - [lindex $ys 0]}]
+        set grid [expr {$grid * $pitch / [gcd $grid $pitch]}]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tile} continue
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {round(double($y) / $grid) * $grid}]
+    $inst setPlacementStatus $status
+  }
+  puts [format "floorplan: tiles on a %.3f um grid" [ord::dbu_to_microns $grid]]
+}
 source flow/pins.tcl
 
 # taps

@@ -4,11 +4,14 @@
 
 FLOW_LEVELS := mkl_tile mkl_top
 FLOW_THREADS ?= $(PNR_THREADS)
-TILE_VIEW_STAGE ?= place
+TILE_VIEW_STAGE ?= final
+FINISH_FROM ?= eco
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 flow_floorplan_scripts := flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
-flow_place_scripts := flow/common.tcl flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl
+flow_place_scripts := flow/common.tcl flow/scenes.tcl flow/place.tcl flow/slices.tcl flow/scan_stitch.tcl
+flow_route_scripts := flow/common.tcl flow/scenes.tcl
 
 mkl_tile_pins := flow/pins/mkl_tile.pins
 mkl_top_pins := flow/pins/mkl_top_south.pins
@@ -18,14 +21,17 @@ mkl_top_macros := build/mkl_tile/views/mkl_tile.lef build/mkl_tile/views/mkl_til
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 flow_environment = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(FLOW_THREADS) \
-  NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).sdc
+  NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).sdc FROM=$(FINISH_FROM)
 
+# Each run ends its log with its wall time, which CI's budget is planned on.
+# $(call flow_stage_run,LEVEL,SCRIPT[,CHECKPOINT])
 define flow_stage_run
 	@test -n "$(PNR)" || { echo "flow: PNR is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p build/$(1)/logs
 	@echo "flow: $(1) $(2), log in build/$(1)/logs/$(2).log"
-	@$(call flow_environment,$(1)) $(PNR) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
-	  || { tail -n 30 build/$(1)/logs/$(2).log; rm -f build/$(1)/$(2).odb; exit 1; }
+	@start=$$$$(date +%s); $(call flow_environment,$(1)) $(PNR) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/$(2).log; rm -f build/$(1)/$(or $(3),$(2)).odb; exit 1; }; \
+	  echo "flow: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s" | tee -a build/$(1)/logs/$(2).log
 endef
 
 # Each stage hangs on a stamp of its inputs' content.
@@ -47,7 +53,49 @@ build/$(1)/place.def: build/$(1)/place.odb ;
 .PHONY: $(1)-floorplan $(1)-place
 $(1)-floorplan: build/$(1)/floorplan.odb
 $(1)-place: build/$(1)/place.odb doc/img/$(1)_place.png
+
+# clock tree, routing, ECO and fill, each from the stage before
+$(call flow_late_stage,$(1),cts,place)
+$(call flow_late_stage,$(1),groute,cts)
+$(call flow_late_stage,$(1),droute,groute)
+$(call flow_late_stage,$(1),eco,droute)
+$(call flow_late_stage,$(1),finish,$(FINISH_FROM),final)
+build/$(1)/final.v: build/$(1)/final.odb ;
+
+build/$(1)/final.gds: build/$(1)/final.def flow/stream.py $($(1)_block_gds)
+	@echo "flow: $(1) GDS, log in build/$(1)/logs/stream.log"
+	@$(STREAM_PYTHON) flow/stream.py --def $$< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(flow_cell_lefs) $(filter %.lef,$($(1)_macros)) \
+	    --gds $(flow_cell_gds) $($(1)_block_gds) --allow-empty 'fakeram*' --out $$@ > build/$(1)/logs/stream.log 2>&1 \
+	  || { tail -n 20 build/$(1)/logs/stream.log; rm -f $$@; exit 1; }
+	@tail -n 1 build/$(1)/logs/stream.log
+
+doc/img/$(1).png: build/$(1)/final.def flow/final_picture.tcl
+	$$(call flow_picture,$(1),$$<,$$@,flow/final_picture.tcl)
+
+.PHONY: $(1)-cts $(1)-groute $(1)-droute $(1)-eco $(1)-finish
+$(1)-cts: build/$(1)/cts.odb
+$(1)-groute: build/$(1)/groute.odb
+$(1)-droute: build/$(1)/droute.odb
+$(1)-eco: build/$(1)/eco.odb
+$(1)-finish: build/$(1)/final.odb build/$(1)/final.gds doc/img/$(1).png
 endef
+
+# $(call flow_late_stage,LEVEL,SCRIPT,PREVIOUS[,CHECKPOINT])
+define flow_late_stage
+build/$(1)/logs/$(2).inputs: build/$(1)/$(3).odb constraints/$(1).sdc flow/$(1).tcl flow/$(2).tcl \
+  $(flow_route_scripts) $($(1)_macros) FORCE
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),$(3))
+build/$(1)/$(or $(4),$(2)).odb: build/$(1)/logs/$(2).inputs
+	$(call flow_stage_run,$(1),$(2),$(4))
+build/$(1)/$(or $(4),$(2)).def: build/$(1)/$(or $(4),$(2)).odb ;
+endef
+
+flow_cell_lefs := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+flow_cell_gds := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+mkl_tile_block_gds :=
+mkl_top_block_gds := build/mkl_tile/final.gds
+
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
 # pin maps
@@ -78,10 +126,15 @@ mkl_tile-views: build/mkl_tile/views/mkl_tile.lef
 picture_width_mkl_tile := 240
 picture_width_mkl_top := 200
 doc/img/%_place.png: build/%/place.def flow/picture.tcl
+	$(call flow_picture,$*,$<,$@,flow/picture.tcl)
+
+# $(call flow_picture,LEVEL,DEF,PICTURE,SCRIPT)
+define flow_picture
 	@test -n "$(OPENROAD)" || { echo "flow: OPENROAD is not set (tools/tools.mk)"; exit 1; }
-	@mkdir -p $(@D)
-	LEVEL=$* DEF=$< PICTURE=$@ WIDTH=$(picture_width_$*) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > build/$*/logs/picture.log 2>&1 \
-	  || { tail -n 20 build/$*/logs/picture.log; exit 1; }
+	@mkdir -p $(dir $(3))
+	LEVEL=$(1) DEF=$(2) PICTURE=$(3) WIDTH=$(picture_width_$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(4) > build/$(1)/logs/picture.log 2>&1 \
+	  || { tail -n 20 build/$(1)/logs/picture.log; exit 1; }
+endef
 
 # Floorplan and scan targets on the placed design, and once on a bad case
 # that must fail
@@ -96,3 +149,16 @@ check-floorplan-bad:
 	  | tee /dev/stderr | grep -qE "^check_floorplan mkl_tile: [1-9][0-9]* failed$$" \
 	  && echo "check_floorplan: the bad case fails, as it must" \
 	  || { echo "check_floorplan: the bad case did not fail"; exit 1; }
+
+# Layout CI
+# Both levels at full size: the tile to its views, the top on them through the
+# ECO on its routes, each judged by the log of that last routed stage.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) mkl_tile-finish mkl_tile-views
+	$(MAKE) mkl_top-eco
+	@status=0; \
+	  python3 flow/ci_check.py mkl_tile build/mkl_tile/logs/eco.log || status=1; \
+	  python3 flow/ci_check.py mkl_top build/mkl_top/logs/eco.log || status=1; \
+	  grep -h "^flow: .* took" build/mkl_tile/logs/*.log build/mkl_top/logs/*.log; \
+	  exit $$status

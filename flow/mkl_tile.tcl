@@ -38,6 +38,13 @@ set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set top_supply_layer M6
+set layer_adjustment 0.25
+set droute_iterations 64
+
+# fill
+# Each flavour has its own fill, which must match the implant of the cells beside it.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # scan
 set scan_chains {clk {0 1 2 3 4 5 6 7}}
@@ -74,6 +81,25 @@ set slvt_share 22.0
 set slvt_swap_slack 60.0
 set place_density 0.70
 set place_seed 1
+
+# clock tree
+# SLVT buffers take the insertion delay from 145 to 100 ps at the slow
+# corner, and with it the 5% derates that every port path pays on it.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 15
+set setup_margin 5
+
+# hold
+# Every input carries a hold check from a minimum delay of 0 against a
+# register 100 ps after the port, so each needs about 25 ps at the fast corner
+# within the 50 to 60 ps that setup leaves at the slow one. SLVT delay cells
+# lose least at the slow corner for what they give at the fast one (1.65
+# times, against 1.9 for RVT buffers), and the port registers are SLVT too.
+set input_registers {^(p_in_q|absorb_q|keep_q|binv_q)\M}
+set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set hold_barred {BUFx* HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
+set hold_margin 5
 
 # ring segments reported after placement: name, start and end registers
 set ring_segments {

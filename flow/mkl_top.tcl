@@ -84,7 +84,7 @@ set layer_adjustment 0.25
 set droute_iterations 64
 
 # fill
-# Each flavour needs its own, since the fill takes the implant of its neighbours.
+# Each flavour has its own fill, which must match the implant of the cells beside it.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
@@ -114,6 +114,24 @@ set slvt_share 22.0
 set slvt_swap_slack 60.0
 set place_density 0.60
 set place_seed 1
+
+# clock tree
+# The tree builder takes each tile's insertion delay from its view, so the
+# tile clock pins come early by that much. The SRAMs go onto the register
+# tree after it is built.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 20
+set ram_clock_pin clk
+set setup_margin 5
+
+# hold
+# Delay cells in RVT and LVT: the SLVT share is spent on the broadcast
+# repeaters, and the SRAM inputs need long delays.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_barred {BUFx* HB*_ASAP7_75t_SL}
+set hold_margin 5
 
 # ring segments reported after placement: name, start and end
 set ring_segments {

@@ -1,6 +1,7 @@
 # Placement: slices, a first placement for the chain order, scan chains,
 # timing-driven placement at the slow corner, repair and legalization
 source flow/common.tcl
+source flow/scenes.tcl
 
 read_db $build/floorplan.odb
 read_sdc $::env(SDC)
@@ -26,35 +27,8 @@ improve_placement
 estimate_parasitics -placement
 repair_timing -setup
 
-# Repair reaches for SLVT first, so the SLVT cells with the most slack go
-# back to LVT until the share is under the level's limit.
 estimate_parasitics -placement
-set cell_count 0
-set fast_cells {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
-  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} continue
-  incr cell_count
-  if {$flavour ne "SL"} continue
-  set slack 1e9
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-    if {$pin_slack ne "" && $pin_slack < $slack} { set slack $pin_slack }
-  }
-  lappend fast_cells [list $slack $inst $master]
-}
-set excess [expr {[llength $fast_cells] - int($slvt_share * $cell_count / 100.0)}]
-set swapped 0
-foreach entry [lsort -real -decreasing -index 0 $fast_cells] {
-  lassign $entry slack inst master
-  if {$swapped >= $excess || $slack < $slvt_swap_slack} break
-  replace_cell [get_cells [$inst getName]] [get_lib_cells */[string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
-  incr swapped
-}
-puts [format "cells: %d of %d SLVT, %d back to LVT, %.1f%% left" [llength $fast_cells] $cell_count $swapped \
-  [expr {100.0 * ([llength $fast_cells] - $swapped) / $cell_count}]]
+limit_slvt $slvt_share $slvt_swap_slack
 
 detailed_placement
 check_placement -verbose

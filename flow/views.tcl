@@ -3,9 +3,19 @@ source flow/common.tcl
 
 set stage $::env(STAGE)
 read_db $build/$stage.odb
+set routed [expr {$stage in {droute eco final}}]
+# A stage past the tree times its clock as built.
+if {$stage ni {floorplan place}} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 set_wire_parasitics
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
+report_clock_latency
 
 set views $build/views
 file mkdir $views

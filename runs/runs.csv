@@ -8,3 +8,9 @@ top_place_03,mkl_top,place,-5.11,-134.08,5.49,,,10431 um2 cells; 53.2% with macr
 top_place_04,mkl_top,place,-133.84,-163132.34,4.79,,,LVT repeaters only; rejected
 top_place_05,mkl_top,place,-5.11,-158.12,5.49,,,10431 um2 cells; 53.2% with macros
 top_groute_01,mkl_top,global route (trial),-58.78,-203.05,,0,,10431 um2 cells; 53.2% with macros
+tile_cts_01,mkl_tile,clock tree,-2.56,-3.04,-16.94,,,LVT tree of 145 ps; rejected
+tile_cts_02,mkl_tile,clock tree,-0.72,-3.82,-11.37,,,SLVT tree of 100 ps with buffer hold cells; rejected
+tile_cts_03,mkl_tile,clock tree,-1.03,-1.05,0.02,,,3322 um2 cells; SLVT port registers and delay cells
+tile_route_01,mkl_tile,final (GDS and views),-2.85,-24.97,-0.76,0,0,3367 um2 cells; 66% of the core; 17.9% SLVT
+top_route_01,mkl_top,final (GDS),-42.29,-69915.32,6.31,0,0,12639 um2 cells; 54% with macros; 30.1% SLVT
+top_groute_02,mkl_top,global route (trial),-67.58,-52622.34,6.02,0,,11080 um2 cells; noise repair off; 25.4% SLVT

@@ -1,0 +1,113 @@
+# Clock tree, then setup and hold repair at the slow and fast corners
+source flow/common.tcl
+
+read_db $build/place.odb
+read_sdc $::env(SDC)
+set_wire_parasitics
+routing_layers
+source flow/scenes.tcl
+add_fast_scene
+set block [ord::get_db_block]
+
+# Input port registers in SLVT
+# Their setup and hold times are 10 ps shorter than RVT's, which widens the
+# window that one delay cell must hit between a port and its register. They
+# are kept from later sizing, which would take them back to RVT for hold on
+# the paths that they start.
+if {[info exists input_registers]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp $input_registers [plain_name $inst]]} continue
+    if {![regexp {^(SDFH\w+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} continue
+    replace_cell [get_cells [$inst getName]] [get_lib_cells */${base}_ASAP7_75t_SL]
+    set_dont_touch [get_cells [$inst getName]]
+    incr swapped
+  }
+  puts "cts: $swapped input port registers in SLVT"
+}
+
+# SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the registers. They come off the clock now and go onto the
+# register tree's nearest leaf once it is built.
+set ram_clocks {}
+if {[info exists ram_clock_pin]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq $tile_master} continue
+    set iterm [$inst findITerm $ram_clock_pin]
+    lappend ram_clocks $iterm
+    $iterm disconnect
+  }
+  puts "cts: [llength $ram_clocks] SRAM clock pins off the tree"
+}
+
+# tree
+estimate_parasitics -placement
+# The tile clock gates stay one a tile, as the RTL has them.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -may_skew 0 \
+  -no_gate_clones
+report_cts
+
+# SRAMs onto the register tree, each on the leaf net of the register nearest
+# its clock pin
+if {[llength $ram_clocks] > 0} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set box [$inst getBBox]
+    lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$clock getNet]]
+  }
+  foreach iterm $ram_clocks {
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf lx ly net
+      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+    }
+    $iterm connect [lindex $best 1]
+    puts [format "cts: %s/%s on %s, %.1f um from its register" [plain_name [$iterm getInst]] $ram_clock_pin \
+      [plain_name [lindex $best 1]] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# Port budgets follow the tree: the SDC is read again with the tree built,
+# so that port delays count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_corners tree
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
+# Ends that still miss hold may take setup slack, and setup repair wins back
+# what it can after.
+repair_hold 0 -allow_setup_violations
+repair_timing -setup
+limit_slvt $slvt_share $slvt_swap_slack
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners repaired
+
+# reports
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 1 -scenes ss -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 1 -scenes ff
+report_design_area
+report_vt_share
+
+save_stage cts

@@ -1,0 +1,80 @@
+# Timing ECO on the routed level: repair of the last setup and hold misses on
+# extracted wires, then an incremental route of what changed
+source flow/common.tcl
+
+read_db $build/droute.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_wire_parasitics
+routing_layers
+source flow/scenes.tcl
+add_fast_scene
+set block [ord::get_db_block]
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corners routed
+
+# cells as they stand
+set standing [dict create]
+foreach inst [$block getInsts] {
+  dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# repair
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_hold 0
+repair_timing -setup -setup_margin 0 -sequence {size vt_swap swap}
+limit_slvt $slvt_share $slvt_swap_slack
+
+# Only new and resized cells move: the others are locked while the rows are
+# legalized and then get their own status back.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $standing $name] && [lindex [dict get $standing $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $standing $name]} {
+    lassign [dict get $standing $name] master location status
+    $inst setPlacementStatus $status
+    if {$location ne [$inst getLocation] && $inst ni $changed} { lappend changed $inst }
+  }
+}
+
+# The wires of every net on a changed cell go, and the router draws them anew.
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
+global_route -end_incremental
+check_placement -verbose
+
+set reports $build/reports
+file mkdir $reports
+detailed_route -output_drc $reports/eco.drc -droute_end_iter $droute_iterations -verbose 1
+save_stage eco
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corners eco
+report_checks -path_delay max -group_path_count 1 -scenes ss -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 1 -scenes ff
+report_design_area
+report_vt_share
+report_flow_checks $reports/eco.drc
