@@ -92,27 +92,32 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
      - serious
      - LVT or SLVT port and spine flops, trunks on M7 in the middle of the
        spine, SLVT repeaters, and a trial route of one broadcast bit.
-     - run of the top's placed timing with the tile's timing view
+     - runs ``top_place_05`` (SP to P_in +55 ps at placement) and
+       ``top_route_01`` (-36 ps after routing, on the routed tile's views);
+       still open, see ``runs/top_route.rst``
    * - R10
      - A 72 um spine has too few M7 tracks for the 1,152 ring wires below
        SP and the 1,800 wires between rows 1 and 2.
      - serious
      - Spine widened to 92 um, broadcast on M7, collect on M5, capacity
        constants made beside tiles 8 to 11.
-     - run of the top's global route with its congestion map
+     - runs ``top_groute_01`` and ``top_route_01``: no overflow, one gcell
+       edge one track over at the SP block
    * - R11
      - ``absorb_in`` and ``ctl_*`` from the south band need 526 to 644 um
        to reach rows 5 and 6.
      - minor
      - A mid-spine register stage, outside the ring.
-     - run of the top's placed timing at SS
+     - runs ``top_place_05`` and ``top_route_01``: the absorb path meets
+       after routing (it missed by 59 ps at the trial global route)
    * - R12
      - The MDS row pair is about 24,500 XOR2 without sharing, which makes
        the tile about 33,000 cells.
      - minor
      - The MDS is written as one constant product per input slot, so that
        synthesis shares terms. The outline follows the first count.
-     - run of the tile's first synthesis
+     - first synthesis (``runs/cells.rst``): 20,011 cells, 13% under the
+       estimate, so the outline is 51.30 x 102.60 um
    * - C1
      - Final coefficients outside the tile-pair form. The one hardened
        tile holds 48 of the 576 coefficients, so a matrix whose rows for
