@@ -30,16 +30,22 @@ model:
 # The tile's early checks judge its placed layout. The top is judged on its synthesized netlist until it
 # places: then give EARLY_TOP=build/mkl_top/place.def.
 SIGNOFF = signoff run
+SIGNOFF_CORES ?= 4
 EARLY_TOP ?= build/mkl_top/synth/mkl_top.v
 
 .PHONY: signoff signoff-tile signoff-top early early-tile early-top sources
-signoff: signoff-tile signoff-top
+# make signoff rebuilds both levels to GDS (the tile's views too), runs the sign-off command on each, one at
+# a time, and then our own checks on the final data.
+signoff: signoff-top
+	$(MAKE) checks CHECK_STAGE=final CLOCK_STAGE=final
 
 signoff-tile:
-	$(SIGNOFF) signoff/mkl_tile.toml
+	$(MAKE) mkl_tile-finish mkl_tile-views
+	$(SIGNOFF) signoff/mkl_tile.toml -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-tile
-	$(SIGNOFF) signoff/mkl_top.toml
+	$(MAKE) mkl_top-finish
+	$(SIGNOFF) signoff/mkl_top.toml -j $(SIGNOFF_CORES)
 
 early: early-tile early-top
 
@@ -54,8 +60,40 @@ sources:
 	$(SIGNOFF) signoff/mkl_top.toml --only lock,design,bench
 
 # CI
-# The equivalence check takes the last netlist that the layout flow has written for each level.
-.PHONY: ci
-ci: model unit sources early check-floorplan-bad
-	$(MAKE) equiv-tile EQUIV_TILE=build/mkl_tile/place.v
-	$(MAKE) equiv-top
+# The source checks of each level run beside the layout: sign-off's lock, design, bench, coverage and
+# mutants at both levels, and the flow at full size through detailed routing with the early checks, the
+# floorplan and scan check, the bad cases of our own checks, and equivalence of each level's last netlist.
+CI_DIR = build/ci
+
+.PHONY: ci ci-sources-tile ci-sources-top ci-layout
+CI_PARTS = ci-sources-tile ci-sources-top ci-layout
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@for part in $(CI_PARTS); do \
+	  { $(MAKE) --no-print-directory $$part > $(CI_DIR)/$$part.log 2>&1; echo $$? > $(CI_DIR)/$$part.status; } & \
+	done; wait
+	@passed=0; failed=0; \
+	  for part in $(CI_PARTS); do \
+	    echo "== $$part"; tail -n 30 $(CI_DIR)/$$part.log; \
+	    if [ "$$(cat $(CI_DIR)/$$part.status)" = 0 ]; then passed=$$((passed + 1)); echo "PASS $$part"; \
+	    else failed=$$((failed + 1)); echo "FAIL $$part (log: $(CI_DIR)/$$part.log)"; fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; test $$failed = 0
+
+ci-sources-tile:
+	$(SIGNOFF) signoff/mkl_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mkl_tile -j $(SIGNOFF_CORES)
+
+ci-sources-top:
+	$(SIGNOFF) signoff/mkl_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mkl_top -j $(SIGNOFF_CORES)
+
+ci-layout:
+	python3 -m pytest -q model
+	python3 tests/gen_cases.py --check
+	$(MAKE) unit
+	$(MAKE) check-floorplan-bad checks-bad
+	$(MAKE) ci-flow
+	$(MAKE) early-tile early-top EARLY_TOP=build/mkl_top/place.def
+	$(MAKE) check-floorplan
+	$(MAKE) equiv-tile EQUIV_TILE=build/mkl_tile/final.v
+	$(MAKE) equiv-top EQUIV_TOP=build/mkl_top/final.v

@@ -1,10 +1,14 @@
 include = "signoff/mkl_tile.limits.toml"
 design = "designs/mkl_tile.json"
 
+# A frozen copy of the layout can be judged with -D layout=DIR, while the flow rebuilds build/.
+[vars]
+layout = "build"
+
 [files]
-synth = "build/mkl_tile/synth/mkl_tile.v"
-def = "build/mkl_tile/final.def"
-gds = "build/mkl_tile/final.gds"
+synth = "$layout/mkl_tile/synth/mkl_tile.v"
+def = "$layout/mkl_tile/final.def"
+gds = "$layout/mkl_tile/final.gds"
 
 # Port budgets: the tile's share of the spine segments (SP to P_in, P_out to SP)
 [[timing.port]]

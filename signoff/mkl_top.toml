@@ -1,10 +1,14 @@
 include = "signoff/mkl_top.limits.toml"
 design = "designs/mkl_top.json"
 
+# A frozen copy of the layouts can be judged with -D layout=DIR, while the flow rebuilds build/.
+[vars]
+layout = "build"
+
 [files]
-synth = "build/mkl_top/synth/mkl_top.v"
-def = "build/mkl_top/final.def"
-gds = "build/mkl_top/final.gds"
+synth = "$layout/mkl_top/synth/mkl_top.v"
+def = "$layout/mkl_top/final.def"
+gds = "$layout/mkl_top/final.gds"
 
 # Port budgets beside the specification's
 [[timing.port]]
@@ -91,9 +95,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "mkl_tile"
-lef = "build/mkl_tile/views/mkl_tile.lef"
-gds = "build/mkl_tile/final.gds"
-lib = { slow = "build/mkl_tile/views/mkl_tile_ss.lib", typical = "build/mkl_tile/views/mkl_tile_tt.lib", fast = "build/mkl_tile/views/mkl_tile_ff.lib" }
+lef = "$layout/mkl_tile/views/mkl_tile.lef"
+gds = "$layout/mkl_tile/final.gds"
+lib = { slow = "$layout/mkl_tile/views/mkl_tile_ss.lib", typical = "$layout/mkl_tile/views/mkl_tile_tt.lib", fast = "$layout/mkl_tile/views/mkl_tile_ff.lib" }
 
 # Crossings
 [[crossing]]
