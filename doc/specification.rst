@@ -333,8 +333,10 @@ beat is written, while later leaves still fill the same bank.
 
 A block read uses all four SRAMs of its bank in one cycle, and has priority.
 A read request is registered before it reaches the SRAMs, so ``col_ready``
-is low in the cycle after a request for the bank that the writer fills, and
-a beat taken in cycle ``t`` is written in ``t+1``. The block is valid 4
+is low in the cycle after a request for the bank that the writer fills. A
+beat taken in cycle ``t`` lands in a capture register beside the port and is
+written in ``t+2``, or later while its bank is read, from a write register of
+its bank. The block is valid 4
 cycles after its request. The writer starts 11 cycles after ``tree_start``,
 once ``P`` and ``Q`` are computed, and a leaf counts as ready 2 cycles after
 its last beat.

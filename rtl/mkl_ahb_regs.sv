@@ -57,7 +57,7 @@ module mkl_ahb_regs (
   logic        req;
   logic        ack_previous;
   logic [1:0]  reset_tail;
-  logic [1:0]  startup;
+  logic [1:0]  startup_count;
   logic [10:0] col_beats;
   logic [4:0]  tree_log;
   logic        done;
@@ -94,7 +94,7 @@ module mkl_ahb_regs (
   assign col_beats_next   = write_col_beats ? hwdata[10:0] : col_beats;
   assign tree_log_next    = write_tree_log ? hwdata[4:0] : tree_log;
   assign status_clear     = write_status ? hwdata[4:1] : 4'b0000;
-  assign busy             = req || start_write || ack_sync || core_reset_busy || startup[0];
+  assign busy             = req || start_write || ack_sync || core_reset_busy || !startup_count[1];
   assign handshake_active = !core_reset_busy && (req || start_write || ack_sync);
   assign config_bad       = (col_beats_next == 11'd0) || col_beats_next[10] || (tree_log_next > 5'd16);
 
@@ -164,7 +164,7 @@ module mkl_ahb_regs (
       req             <= 1'b0;
       ack_previous    <= 1'b0;
       reset_tail      <= 2'b00;
-      startup         <= 2'b11;
+      startup_count   <= 2'd0;
       col_beats       <= 11'd0;
       tree_log        <= 5'd0;
       done            <= 1'b0;
@@ -187,7 +187,12 @@ module mkl_ahb_regs (
       // An acknowledge that falls during a core reset is not a finished tree.
       ack_previous <= ack_sync && !core_reset_busy;
       reset_tail   <= {reset_tail[0], core_in_reset};
-      startup      <= {1'b0, startup[1]};
+      // The settling cycles are counted, not shifted: a shift register fed
+      // with a constant leaves its first stage with frst_n as its only input,
+      // an endpoint that timing reports as unconstrained.
+      if (!startup_count[1]) begin
+        startup_count <= startup_count + 2'd1;
+      end
 
       col_beats <= col_beats_next;
       tree_log  <= tree_log_next;

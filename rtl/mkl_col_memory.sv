@@ -2,8 +2,10 @@
 // address, filled by the column writer and read a block at a time by the
 // reader. At a tree's start the sizes of the leaf layout are derived from L,
 // the number of leaf areas per bank by a short serial division, and only then
-// does the writer take beats. Each bank's SRAM controls are registered, with
-// a read taking the whole bank and the writer held off that bank meanwhile.
+// does the writer take beats. A beat lands in a capture register beside the
+// stream ports and goes on to its bank's write register in the next cycle.
+// Each bank's SRAM controls are registered, with a read taking the whole bank
+// and a write waiting in its bank's register meanwhile.
 module mkl_col_memory (
   input  logic         clk,
   input  logic         rst,
@@ -42,22 +44,22 @@ module mkl_col_memory (
   logic        fits;
 
   // writer and reader
-  logic        write_go;
-  logic        write_bank;
-  logic [1:0]  write_lane;
-  logic [7:0]  write_address;
-  logic        write_zero;
-  logic [1:0]  bank_read;
-  logic [7:0]  read_address;
-  logic        leaf_freed;
+  logic [127:0]    beat_q;
+  logic [1:0]      write_load;
+  logic            write_zero;
+  logic [1:0]      write_issue;
+  logic [1:0][1:0] write_lane;
+  logic [1:0][7:0] write_address;
+  logic [1:0]      bank_read;
+  logic [7:0]      read_address;
+  logic            leaf_freed;
 
   // SRAM controls
   logic [1:0][3:0] enable_q;
   logic [1:0]      write_q;
   logic [7:0]      address_q [2];
-  logic [127:0]    write_data_q;
+  logic [127:0]    write_data_q [2];
   logic [1:0][3:0][127:0] sram_data;
-  logic [1:0]      bank_write;
 
   // configuration
   always_ff @(posedge clk) begin
@@ -125,11 +127,11 @@ module mkl_col_memory (
     .col_ready(col_ready),
     .bank_read(bank_read),
     .leaf_freed(leaf_freed),
-    .write_go(write_go),
-    .write_bank(write_bank),
+    .write_load(write_load),
+    .write_zero(write_zero),
+    .write_issue(write_issue),
     .write_lane(write_lane),
     .write_address(write_address),
-    .write_zero(write_zero),
     .leaves_ready(leaves_ready),
     .col_error(col_error)
   );
@@ -152,21 +154,26 @@ module mkl_col_memory (
     .read_data(read_data)
   );
 
-  // bank controls
-  // The writer never writes a bank that is read in the same SRAM cycle, so a
-  // bank either reads on all four lanes or writes on one.
-  assign bank_write[0] = write_go & ~write_bank;
-  assign bank_write[1] = write_go & write_bank;
+  // beat capture
+  // The register takes col_data in every cycle, not only on a transfer: the
+  // writer reads it only in the cycle after a beat is taken, and an enable
+  // would put col_valid on all 128 of its flops.
+  always_ff @(posedge clk) begin
+    beat_q <= col_data;
+  end
 
+  // bank controls
+  // The writer issues no write to a bank that is read in the same SRAM cycle,
+  // so a bank either reads on all four lanes or writes on one.
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_q <= '0;
       write_q <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        write_q[bank] <= bank_write[bank];
+        write_q[bank] <= write_issue[bank];
         for (int lane = 0; lane < 4; lane++) begin
-          enable_q[bank][lane] <= bank_read[bank] | (bank_write[bank] & (write_lane == 2'(lane)));
+          enable_q[bank][lane] <= bank_read[bank] | (write_issue[bank] & (write_lane[bank] == 2'(lane)));
         end
       end
     end
@@ -174,9 +181,11 @@ module mkl_col_memory (
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      address_q[bank] <= bank_read[bank] ? read_address : write_address;
+      address_q[bank] <= bank_read[bank] ? read_address : write_address[bank];
+      if (write_load[bank]) begin
+        write_data_q[bank] <= write_zero ? 128'd0 : beat_q;
+      end
     end
-    write_data_q <= write_zero ? 128'd0 : col_data;
   end
 
   // banks
@@ -187,12 +196,12 @@ module mkl_col_memory (
         .enable(enable_q[bank][lane]),
         .write(write_q[bank]),
         .address(address_q[bank]),
-        .write_data(write_data_q),
+        .write_data(write_data_q[bank]),
         .read_data(sram_data[bank][lane])
       );
     end
   end
 
-  read_write_apart: assert property (@(posedge clk) disable iff (rst) !(bank_read[0] && bank_write[0]) && !(bank_read[1] && bank_write[1]));
+  read_write_apart: assert property (@(posedge clk) disable iff (rst) (bank_read & write_issue) == 2'b00);
 
 endmodule

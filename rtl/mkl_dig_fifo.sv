@@ -1,7 +1,9 @@
 // Digest FIFO of twelve entries in front of the digest stream: an output
-// register that drives dig_* and a ring of eleven behind it. A job reserves
-// an entry when it starts, so that its digest always finds room, and
-// can_reserve is low once the filled and reserved entries reach the depth.
+// register that drives dig_*, a skid register behind it and a ring of ten.
+// A job reserves an entry when it starts, so that its digest always finds
+// room, and can_reserve is low once the filled and reserved entries reach the
+// depth. The ring and the skid register move on registered state alone, so
+// dig_ready reaches only the output register and the few flags around it.
 module mkl_dig_fifo (
   input  logic         clk,
   input  logic         rst,
@@ -20,7 +22,7 @@ module mkl_dig_fifo (
 );
 
   localparam int unsigned DEPTH = 12;
-  localparam int unsigned RING_DEPTH = DEPTH - 1;
+  localparam int unsigned RING_DEPTH = DEPTH - 2;
 
   typedef struct packed {
     logic [255:0] digest;
@@ -29,77 +31,107 @@ module mkl_dig_fifo (
   } entry_t;
 
   entry_t     ring_q [RING_DEPTH];
-  logic [3:0] ring_head_q;
-  logic [3:0] ring_tail_q;
+  logic [RING_DEPTH-1:0] ring_head_q;
+  logic [RING_DEPTH-1:0] ring_tail_q;
   logic [3:0] ring_count_q;
+  logic       ring_empty_q;
+  entry_t     skid_q;
+  logic       skid_valid_q;
   entry_t     out_q;
   logic       out_valid_q;
   logic [3:0] committed_q;
   logic       can_reserve_q;
   entry_t     push_entry;
   entry_t     ring_head_entry;
-  logic       ring_empty;
-  logic       out_free;
-  logic       load_from_ring;
-  logic       load_from_push;
+  entry_t     next_entry;
+  logic       next_valid;
+  logic       next_taken;
+  logic       ring_read;
   logic       ring_write;
+  logic       out_free;
 
   assign push_entry.digest = push_digest;
   assign push_entry.level = push_level;
   assign push_entry.index = push_index;
 
-  // the output register refills from the ring, or from a push when the ring is empty
+  // next entry in order: the ring's head, or a push when the ring is empty
+  assign next_entry = ring_empty_q ? push_entry : ring_head_entry;
+  assign next_valid = ~ring_empty_q | push;
+
+  // The skid register takes the next entry whenever it is empty, whether or
+  // not the output register takes the same entry in this cycle, so that the
+  // ring's pointers and enables never wait for dig_ready.
+  assign next_taken = next_valid & ~skid_valid_q;
+  assign ring_read = next_taken & ~ring_empty_q;
+  assign ring_write = push & ~(next_taken & ring_empty_q);
+
+  // output stage
   assign popped = out_valid_q & dig_ready;
-  assign ring_empty = ring_count_q == 4'd0;
-  assign out_free = ~out_valid_q | popped;
-  assign load_from_ring = out_free & ~ring_empty;
-  assign load_from_push = out_free & ring_empty & push;
-  assign ring_write = push & ~load_from_push;
+  assign out_free = ~out_valid_q | dig_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid_q <= 1'b0;
-    end else if (out_free) begin
-      out_valid_q <= load_from_ring | load_from_push;
-    end
-  end
-
-  always_comb begin
-    ring_head_entry = '0;
-    for (int entry = 0; entry < RING_DEPTH; entry++) begin
-      if (ring_head_q == 4'(entry)) begin
-        ring_head_entry = ring_q[entry];
+      skid_valid_q <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid_q <= skid_valid_q | next_valid;
+      end
+      if (skid_valid_q) begin
+        skid_valid_q <= ~out_free;
+      end else begin
+        skid_valid_q <= next_valid & ~out_free;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_from_ring) begin
-      out_q <= ring_head_entry;
-    end else if (load_from_push) begin
-      out_q <= push_entry;
+    if (out_free && skid_valid_q) begin
+      out_q <= skid_q;
+    end else if (out_free && next_valid) begin
+      out_q <= next_entry;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ring_write) begin
-      ring_q[ring_tail_q] <= push_entry;
+    if (next_taken) begin
+      skid_q <= next_entry;
+    end
+  end
+
+  // ring, with one-hot pointers
+  always_comb begin
+    ring_head_entry = '0;
+    for (int entry = 0; entry < RING_DEPTH; entry++) begin
+      if (ring_head_q[entry]) begin
+        ring_head_entry = ring_head_entry | ring_q[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < RING_DEPTH; entry++) begin
+      if (ring_write && ring_tail_q[entry]) begin
+        ring_q[entry] <= push_entry;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_head_q <= '0;
-      ring_tail_q <= '0;
+      ring_head_q <= RING_DEPTH'(1);
+      ring_tail_q <= RING_DEPTH'(1);
       ring_count_q <= '0;
+      ring_empty_q <= 1'b1;
     end else begin
-      if (load_from_ring) begin
-        ring_head_q <= (ring_head_q == 4'(RING_DEPTH - 1)) ? 4'd0 : ring_head_q + 4'd1;
+      if (ring_read) begin
+        ring_head_q <= {ring_head_q[RING_DEPTH-2:0], ring_head_q[RING_DEPTH-1]};
       end
       if (ring_write) begin
-        ring_tail_q <= (ring_tail_q == 4'(RING_DEPTH - 1)) ? 4'd0 : ring_tail_q + 4'd1;
+        ring_tail_q <= {ring_tail_q[RING_DEPTH-2:0], ring_tail_q[RING_DEPTH-1]};
       end
-      ring_count_q <= ring_count_q + {3'd0, ring_write} - {3'd0, load_from_ring};
+      ring_count_q <= ring_count_q + {3'd0, ring_write} - {3'd0, ring_read};
+      ring_empty_q <= (ring_count_q == {3'd0, ring_read}) & ~ring_write;
     end
   end
 
@@ -127,5 +159,7 @@ module mkl_dig_fifo (
   assign dig_index = out_q.index;
 
   reserve_only_when_free: assert property (@(posedge clk) disable iff (rst) reserve |-> can_reserve);
+  ring_empty_kept: assert property (@(posedge clk) disable iff (rst) ring_empty_q == (ring_count_q == 4'd0));
+  push_finds_room: assert property (@(posedge clk) disable iff (rst) ring_write |-> ring_read || ring_count_q != 4'(RING_DEPTH));
 
 endmodule

@@ -38,7 +38,8 @@ module mkl_store (
 
   // write stage
   logic         stage_valid_q;
-  logic [4:0]   stage_level_q;
+  logic [3:0]   stage_level_q;
+  logic [4:0]   stage_parent_level_q;
   logic [15:0]  stage_index_q;
   logic [7:0]   stage_address;
   logic         entry_live;
@@ -49,10 +50,10 @@ module mkl_store (
   logic [255:0] valid_set;
   logic [255:0] valid_clear;
 
-  // ready queue
+  // ready queue, with one-hot pointers
   node_t        queue_q [QUEUE_DEPTH];
-  logic [3:0]   queue_head_q;
-  logic [3:0]   queue_tail_q;
+  logic [QUEUE_DEPTH-1:0] queue_head_q;
+  logic [QUEUE_DEPTH-1:0] queue_tail_q;
   logic [4:0]   queue_count_q;
   logic         queue_nonempty;
   logic         queue_overflow;
@@ -76,22 +77,22 @@ module mkl_store (
   logic         return_valid_q;
   logic         return_right_q;
   tag_t         return_tag_q;
-  logic         land_valid_q;
-  logic         land_right_q;
   tag_t         land_tag_q;
   logic [255:0] data_q;
 
-  // staging entries
+  // staging entries, with one-hot fill and head pointers
   logic [255:0] left_q [STAGING_ENTRIES];
   logic [255:0] right_q [STAGING_ENTRIES];
   tag_t         staged_tag_q [STAGING_ENTRIES];
-  logic [1:0]   fill_q;
-  logic [1:0]   head_q;
+  logic [STAGING_ENTRIES-1:0] fill_q;
+  logic [STAGING_ENTRIES-1:0] fill_next;
+  logic [STAGING_ENTRIES-1:0] land_left_q;
+  logic [STAGING_ENTRIES-1:0] land_right_q;
+  logic [STAGING_ENTRIES-1:0] head_q;
   logic [1:0]   full_count_q;
   logic [255:0] head_left;
   logic [255:0] head_right;
   tag_t         head_tag;
-  logic         land_left;
   logic         land_right;
   logic         error_q;
 
@@ -105,17 +106,18 @@ module mkl_store (
   end
 
   always_ff @(posedge clk) begin
-    stage_level_q <= write_level;
+    stage_level_q <= write_level[3:0];
+    stage_parent_level_q <= write_level + 5'd1;
     stage_index_q <= write_index;
   end
 
-  assign stage_address = {stage_level_q[3:0], stage_index_q[3:0]};
+  assign stage_address = {stage_level_q, stage_index_q[3:0]};
   assign entry_live = valid_q[stage_address];
   assign sibling_live = valid_q[stage_address ^ 8'd1];
   assign push = stage_valid_q & sibling_live;
 
-  assign push_node.row = stage_level_q[3:0];
-  assign push_node.tag.level = stage_level_q + 5'd1;
+  assign push_node.row = stage_level_q;
+  assign push_node.tag.level = stage_parent_level_q;
   assign push_node.tag.index = {1'b0, stage_index_q[15:1]};
 
   // valid bits
@@ -137,27 +139,42 @@ module mkl_store (
   // ready queue
   assign queue_nonempty = queue_count_q != 5'd0;
   assign queue_overflow = push & ~issue_left & (queue_count_q == 5'(QUEUE_DEPTH));
-  assign head_node = queue_q[queue_head_q];
 
-  always_ff @(posedge clk) begin
-    if (rst || tree_start) begin
-      queue_head_q <= '0;
-      queue_tail_q <= '0;
-      queue_count_q <= '0;
-    end else begin
-      if (push) begin
-        queue_tail_q <= queue_tail_q + 4'd1;
+  always_comb begin
+    head_node = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (queue_head_q[entry]) begin
+        head_node = head_node | queue_q[entry];
       end
-      if (issue_left) begin
-        queue_head_q <= queue_head_q + 4'd1;
-      end
-      queue_count_q <= queue_count_q + {4'd0, push} - {4'd0, issue_left};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue_q[queue_tail_q] <= push_node;
+    if (rst || tree_start) begin
+      queue_head_q <= QUEUE_DEPTH'(1);
+      queue_tail_q <= QUEUE_DEPTH'(1);
+      queue_count_q <= '0;
+    end else begin
+      if (push) begin
+        queue_tail_q <= {queue_tail_q[QUEUE_DEPTH-2:0], queue_tail_q[QUEUE_DEPTH-1]};
+      end
+      if (issue_left) begin
+        queue_head_q <= {queue_head_q[QUEUE_DEPTH-2:0], queue_head_q[QUEUE_DEPTH-1]};
+      end
+      case ({push, issue_left})
+        2'b10: queue_count_q <= queue_count_q + 5'd1;
+        2'b01: queue_count_q <= queue_count_q - 5'd1;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (push && queue_tail_q[entry]) begin
+        queue_q[entry] <= push_node;
+      end
     end
   end
 
@@ -205,35 +222,38 @@ module mkl_store (
   end
 
   // data return
+  // The staging enables are decoded a cycle ahead, as one register per entry
+  // and side, because each drives 256 enables across the staging area.
+  assign land_right = |land_right_q;
+  assign fill_next = land_right ? {fill_q[STAGING_ENTRIES-2:0], fill_q[STAGING_ENTRIES-1]} : fill_q;
+
   always_ff @(posedge clk) begin
     if (rst || tree_start) begin
       return_valid_q <= 1'b0;
-      land_valid_q <= 1'b0;
+      land_left_q <= '0;
+      land_right_q <= '0;
     end else begin
       return_valid_q <= read_go;
-      land_valid_q <= return_valid_q;
+      land_left_q <= fill_next & {STAGING_ENTRIES{return_valid_q & ~return_right_q}};
+      land_right_q <= fill_next & {STAGING_ENTRIES{return_valid_q & return_right_q}};
     end
   end
 
   always_ff @(posedge clk) begin
     return_right_q <= right_pending_q;
     return_tag_q <= right_pending_q ? current_tag_q : head_node.tag;
-    land_right_q <= return_right_q;
     land_tag_q <= return_tag_q;
     data_q <= sram_data;
   end
 
   // staging
-  assign land_left = land_valid_q & ~land_right_q;
-  assign land_right = land_valid_q & land_right_q;
-
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
-      if (land_left && fill_q == 2'(entry)) begin
+      if (land_left_q[entry]) begin
         left_q[entry] <= data_q;
         staged_tag_q[entry] <= land_tag_q;
       end
-      if (land_right && fill_q == 2'(entry)) begin
+      if (land_right_q[entry]) begin
         right_q[entry] <= data_q;
       end
     end
@@ -241,15 +261,13 @@ module mkl_store (
 
   always_ff @(posedge clk) begin
     if (rst || tree_start) begin
-      fill_q <= '0;
-      head_q <= '0;
+      fill_q <= STAGING_ENTRIES'(1);
+      head_q <= STAGING_ENTRIES'(1);
       full_count_q <= '0;
     end else begin
-      if (land_right) begin
-        fill_q <= (fill_q == 2'(STAGING_ENTRIES - 1)) ? 2'd0 : fill_q + 2'd1;
-      end
+      fill_q <= fill_next;
       if (node_take) begin
-        head_q <= (head_q == 2'(STAGING_ENTRIES - 1)) ? 2'd0 : head_q + 2'd1;
+        head_q <= {head_q[STAGING_ENTRIES-2:0], head_q[STAGING_ENTRIES-1]};
       end
       full_count_q <= full_count_q + {1'b0, land_right} - {1'b0, node_take};
     end
@@ -261,10 +279,10 @@ module mkl_store (
     head_right = '0;
     head_tag = '0;
     for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
-      if (head_q == 2'(entry)) begin
-        head_left = left_q[entry];
-        head_right = right_q[entry];
-        head_tag = staged_tag_q[entry];
+      if (head_q[entry]) begin
+        head_left = head_left | left_q[entry];
+        head_right = head_right | right_q[entry];
+        head_tag = head_tag | staged_tag_q[entry];
       end
     end
   end
