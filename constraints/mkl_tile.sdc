@@ -40,7 +40,11 @@ set outside [at_mean_arrival clk]
 set tile_inputs [get_ports {bcast_in[*] absorb_in[*] ctl_keep ctl_binv}]
 set tile_outputs [get_ports {sbox_out[*] digest_out[*]}]
 set_input_delay {*}$outside -max 560 $tile_inputs
-set_input_delay {*}$outside -min 0 $tile_inputs
+# The top launches these inputs from its own flops, the fastest of which gives QN 22.3 ps after the clock at FF
+# (DFFHQNx1_ASAP7_75t_SL at 5 ps of slew and 0.72 fF), or 21.2 ps under the 5% early derate. The shortest
+# spine wire adds nothing worth counting, and 6 ps are kept back for the skew between the top's flops and the
+# tile's own, which leaves a minimum of 15 ps. The top's hold check at the tile's pins holds it to that.
+set_input_delay {*}$outside -min 15 $tile_inputs
 set_output_delay {*}$outside -max 540 $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs
 

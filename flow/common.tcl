@@ -7,6 +7,9 @@ set_thread_count $::env(THREADS)
 
 source flow/$level.tcl
 
+# Reconvergence credit on, so that derates count only where two clock paths part
+set ::sta_crpr_enabled 1
+
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -65,4 +68,13 @@ proc save_stage {stage} {
   write_db $build/$stage.odb
   write_def $build/$stage.def
   write_verilog $build/$stage.v
+}
+
+# The tool's own settings of the stage, from the file that the make include
+# names, at top level so that they see the flow's variables
+proc source_hook {} {
+  if {[info exists ::env(HOOK)] && $::env(HOOK) ne ""} {
+    puts "hook: $::env(HOOK)"
+    uplevel #0 [list source $::env(HOOK)]
+  }
 }

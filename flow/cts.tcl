@@ -7,23 +7,23 @@ set_wire_parasitics
 routing_layers
 source flow/scenes.tcl
 add_fast_scene
+source_hook
 set block [ord::get_db_block]
 
-# Input port registers in SLVT
-# Their setup and hold times are 10 ps shorter than RVT's, which widens the
-# window that one delay cell must hit between a port and its register. They
-# are kept from later sizing, which would take them back to RVT for hold on
-# the paths that they start.
-if {[info exists input_registers]} {
+# Port and spine registers in SLVT
+# Their clock to output, setup and hold times are 10 to 30 ps shorter than
+# RVT's. They are kept from later sizing, which would take them back to RVT
+# for hold on the paths that they start.
+if {[info exists slvt_registers]} {
   set swapped 0
   foreach inst [$block getInsts] {
-    if {![regexp $input_registers [plain_name $inst]]} continue
+    if {![regexp $slvt_registers [plain_name $inst]]} continue
     if {![regexp {^(SDFH\w+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} continue
     replace_cell [get_cells [$inst getName]] [get_lib_cells */${base}_ASAP7_75t_SL]
     set_dont_touch [get_cells [$inst getName]]
     incr swapped
   }
-  puts "cts: $swapped input port registers in SLVT"
+  puts "cts: $swapped port and spine registers in SLVT"
 }
 
 # SRAM clock pins off the tree

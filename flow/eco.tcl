@@ -9,6 +9,7 @@ set_wire_parasitics
 routing_layers
 source flow/scenes.tcl
 add_fast_scene
+source_hook
 set block [ord::get_db_block]
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -22,8 +23,36 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
-repair_hold 0
+
+# Delay cells on the ends that are short of setup come out, and hold repair
+# puts back what each end still needs. The stages before pad with a margin,
+# which gave some tile inputs two cells where one served.
+set trimmed [dict create]
+foreach end [find_timing_paths -path_delay max -scenes ss -slack_max $setup_margin -group_path_count 100000 \
+               -endpoint_path_count 1] {
+  foreach point [get_property $end points] {
+    set inst [get_property [get_property $point pin] instance]
+    if {$inst ne "" && [get_property $inst ref_name] in $hold_cells} { dict set trimmed [get_full_name $inst] 1 }
+  }
+}
+set trimmed_nets {}
+foreach name [dict keys $trimmed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend trimmed_nets [$net getName] }
+  }
+}
+if {[dict size $trimmed] > 0} {
+  remove_buffers [get_cells [dict keys $trimmed]]
+}
+puts "eco: [dict size $trimmed] delay cells taken off ends short of setup"
+
+repair_timing -setup -setup_margin $setup_margin
+# A margin just under 0 pads no end that meets hold already. Padding for
+# coupling here cost the tile's P_in ends 10 ps of setup once routed again.
+repair_hold -0.01
 repair_timing -setup -setup_margin 0 -sequence {size vt_swap swap}
 limit_slvt $slvt_share $slvt_swap_slack
 
@@ -48,8 +77,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The wires of every net on a changed cell go, and the router draws them anew.
+# The wires of every net on a changed or removed cell go, and the router
+# draws them anew.
 set touched [dict create]
+foreach name $trimmed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { dict set touched $name $net }
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

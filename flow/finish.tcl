@@ -8,6 +8,7 @@ set_wire_parasitics
 routing_layers
 source flow/scenes.tcl
 add_fast_scene
+source_hook
 
 # fill
 # Filler cells alone: decap cells added after routing can break the spacing

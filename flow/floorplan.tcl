@@ -5,6 +5,7 @@ read_verilog $::env(NETLIST)
 link_design $level
 read_sdc $::env(SDC)
 set_wire_parasitics
+source_hook
 
 # outline
 set block [ord::get_db_block]

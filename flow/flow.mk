@@ -23,13 +23,17 @@ mkl_top_macros := build/mkl_tile/views/mkl_tile.lef build/mkl_tile/views/mkl_til
 flow_environment = LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(FLOW_THREADS) \
   NETLIST=build/$(1)/synth/$(1).v SDC=constraints/$(1).sdc FROM=$(FINISH_FROM)
 
+# The tool's own settings of a stage, in the file that tools/tools.mk names by
+# PNR_HOOK_<level>_<stage>, if it names one
+flow_hook = $(PNR_HOOK_$(1)_$(2))
+
 # Each run ends its log with its wall time, which CI's budget is planned on.
 # $(call flow_stage_run,LEVEL,SCRIPT[,CHECKPOINT])
 define flow_stage_run
 	@test -n "$(PNR)" || { echo "flow: PNR is not set (tools/tools.mk)"; exit 1; }
 	@mkdir -p build/$(1)/logs
 	@echo "flow: $(1) $(2), log in build/$(1)/logs/$(2).log"
-	@start=$$$$(date +%s); $(call flow_environment,$(1)) $(PNR) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
+	@start=$$$$(date +%s); $(call flow_environment,$(1)) HOOK=$(call flow_hook,$(1),$(2)) $(PNR) flow/$(2).tcl > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/$(2).log; rm -f build/$(1)/$(or $(3),$(2)).odb; exit 1; }; \
 	  echo "flow: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s" | tee -a build/$(1)/logs/$(2).log
 endef
@@ -37,10 +41,10 @@ endef
 # Each stage hangs on a stamp of its inputs' content.
 define flow_level
 build/$(1)/logs/floorplan.inputs: build/$(1)/synth/$(1).v constraints/$(1).sdc flow/$(1).tcl \
-  $(flow_floorplan_scripts) $($(1)_pins) $($(1)_macros) FORCE
+  $(flow_floorplan_scripts) $($(1)_pins) $($(1)_macros) $(call flow_hook,$(1),floorplan) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),)
 build/$(1)/logs/place.inputs: build/$(1)/floorplan.odb constraints/$(1).sdc flow/$(1).tcl \
-  $(flow_place_scripts) $($(1)_macros) FORCE
+  $(flow_place_scripts) $($(1)_macros) $(call flow_hook,$(1),place) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),)
 
 build/$(1)/floorplan.odb: build/$(1)/logs/floorplan.inputs
@@ -66,7 +70,7 @@ build/$(1)/final.gds: build/$(1)/final.def flow/stream.py $($(1)_block_gds)
 	@echo "flow: $(1) GDS, log in build/$(1)/logs/stream.log"
 	@$(STREAM_PYTHON) flow/stream.py --def $$< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(flow_cell_lefs) $(filter %.lef,$($(1)_macros)) \
-	    --gds $(flow_cell_gds) $($(1)_block_gds) --allow-empty 'fakeram*' --out $$@ > build/$(1)/logs/stream.log 2>&1 \
+	    --gds $(flow_cell_gds) $($(1)_block_gds) --allow-empty 'fakeram*' --blocks 'mkl_tile' --out $$@ > build/$(1)/logs/stream.log 2>&1 \
 	  || { tail -n 20 build/$(1)/logs/stream.log; rm -f $$@; exit 1; }
 	@tail -n 1 build/$(1)/logs/stream.log
 
@@ -84,7 +88,7 @@ endef
 # $(call flow_late_stage,LEVEL,SCRIPT,PREVIOUS[,CHECKPOINT])
 define flow_late_stage
 build/$(1)/logs/$(2).inputs: build/$(1)/$(3).odb constraints/$(1).sdc flow/$(1).tcl flow/$(2).tcl \
-  $(flow_route_scripts) $($(1)_macros) FORCE
+  $(flow_route_scripts) $($(1)_macros) $(call flow_hook,$(1),$(2)) FORCE
 	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),$(3))
 build/$(1)/$(or $(4),$(2)).odb: build/$(1)/logs/$(2).inputs
 	$(call flow_stage_run,$(1),$(2),$(4))

@@ -8,6 +8,7 @@ set_wire_parasitics
 routing_layers
 source flow/scenes.tcl
 add_fast_scene
+source_hook
 
 # route
 set reports $build/reports

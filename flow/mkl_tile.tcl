@@ -91,15 +91,17 @@ set clock_max_skew 15
 set setup_margin 5
 
 # hold
-# Every input carries a hold check from a minimum delay of 0 against a
-# register 100 ps after the port, so each needs about 25 ps at the fast corner
-# within the 50 to 60 ps that setup leaves at the slow one. SLVT delay cells
+# Every input carries a hold check from a minimum delay of 15 ps against a
+# register 100 ps after the port, so each needs 15 to 20 ps of delay at the
+# slow corner within the 55 to 60 ps that setup leaves there. SLVT delay cells
 # lose least at the slow corner for what they give at the fast one (1.65
 # times, against 1.9 for RVT buffers), and the port registers are SLVT too.
-set input_registers {^(p_in_q|absorb_q|keep_q|binv_q)\M}
+# One delay cell covers an input at a margin of 2 ps. At 5 ps many inputs got
+# a second one, which took 30 ps of their setup.
+set slvt_registers {^(p_in_q|absorb_q|keep_q|binv_q|p_out_q|digest_q)\M}
 set hold_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 set hold_barred {BUFx* HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
-set hold_margin 5
+set hold_margin 2
 
 # ring segments reported after placement: name, start and end registers
 set ring_segments {

@@ -50,8 +50,12 @@ set stream_layers {M5 M7}
 set pin_depth 0.240
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
+# clk enters in the channel between tile rows 2 and 3, level with SP and near
+# the middle of the tree. From the south-west corner, the first three levels
+# of the tree only carried it up the die.
 set pin_regions {
-  {{^(clk|rst_n|fclk|frst_n|h)} left:20-150}
+  {{^clk$} left:490-495}
+  {{^(rst_n|fclk|frst_n|h)} left:20-150}
   {{^scan_(in|out)\[(9[6-9]|1[0-3][0-9]|14[0-3])\]$} right:20-150}
   {{^scan_en$} right:150-160}
 }
@@ -124,6 +128,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 set ram_clock_pin clk
 set setup_margin 5
+# SP is SLVT, since both spine segments start or end there.
+set slvt_registers {^u_spine\.sp\[}
 
 # hold
 # Delay cells in RVT and LVT: the SLVT share is spent on the broadcast

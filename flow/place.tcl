@@ -7,6 +7,7 @@ read_db $build/floorplan.odb
 read_sdc $::env(SDC)
 set_wire_parasitics
 routing_layers
+source_hook
 
 source flow/slices.tcl
 

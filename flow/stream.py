@@ -2,6 +2,7 @@
 
 import argparse
 import fnmatch
+import re
 import sys
 
 import klayout.db as db
@@ -12,6 +13,7 @@ parser.add_argument("--tech", required=True, help="KLayout technology file with 
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and blocks")
 parser.add_argument("--gds", nargs="+", required=True, help="cell libraries, then hardened blocks")
 parser.add_argument("--allow-empty", nargs="*", default=[], help="cells that may stay without GDS, as patterns")
+parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks, as patterns, placed again from the DEF")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -83,5 +85,44 @@ for name in names:
 
 if missing:
     sys.exit(f"stream: no GDS for {len(missing)} cells, such as {', '.join(missing[:5])}")
+
+# Blocks placed again from the DEF: the DEF reader offsets a mirrored block by its pins' extent rather than
+# by its LEF size, which left the left column of tiles one tile width off.
+sizes = {}
+for path in args.lef:
+    name = None
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name = words[1]
+            elif words[:1] == ["SIZE"] and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+blocks = {name for name in names if name in sizes and any(fnmatch.fnmatch(name, pattern) for pattern in args.blocks)}
+# DEF orientation: rotation, mirror at the x axis first, and the shift that keeps the block's corner at its place
+orientations = {"N": (0, False, 0, 0), "S": (2, False, 1, 1), "W": (1, False, 2, 0), "E": (3, False, 0, 3),
+                "FN": (2, True, 1, 0), "FS": (0, True, 0, 2), "FW": (1, True, 0, 0), "FE": (3, True, 2, 3)}
+placements = []
+with open(args.def_file) as text:
+    content = text.read()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", content).group(1))
+components = content[content.index("COMPONENTS"):content.index("END COMPONENTS")]
+for master, x, y, orient in re.findall(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", components):
+    if master in blocks:
+        placements.append((master, int(x) / units, int(y) / units, orient))
+for master in blocks:
+    cell = layout.cell(master)
+    for instance in list(top.each_inst()):
+        if instance.cell_index == cell.cell_index():
+            instance.delete()
+    width, height = sizes[master]
+    for _, x, y, orient in (placement for placement in placements if placement[0] == master):
+        rotation, mirror, shift_x, shift_y = orientations[orient]
+        # shifts: 0 none, 1 the width, 2 the height, 3 the width in y
+        shift_x = (0.0, width, height)[shift_x]
+        shift_y = (0.0, height, height, width)[shift_y]
+        place = db.DTrans(rotation, mirror, x + shift_x, y + shift_y)
+        top.insert(db.DCellInstArray(cell.cell_index(), place))
+print(f"stream: {len(placements)} blocks placed from the DEF")
 layout.write(args.out)
 print(f"stream: {replaced} cells from GDS, {layout.cells()} cells in {args.out}")

@@ -14,3 +14,9 @@ tile_cts_03,mkl_tile,clock tree,-1.03,-1.05,0.02,,,3322 um2 cells; SLVT port reg
 tile_route_01,mkl_tile,final (GDS and views),-2.85,-24.97,-0.76,0,0,3367 um2 cells; 66% of the core; 17.9% SLVT
 top_route_01,mkl_top,final (GDS),-42.29,-69915.32,6.31,0,0,12639 um2 cells; 54% with macros; 30.1% SLVT
 top_groute_02,mkl_top,global route (trial),-67.58,-52622.34,6.02,0,,11080 um2 cells; noise repair off; 25.4% SLVT
+tile_route_02,mkl_tile,final (GDS and views),10.65,0.00,2.84,0,0,3317 um2 cells; 65% of the core; 18.1% SLVT; inputs at 15 ps minimum
+top_groute_03,mkl_top,global route (trial),-8.13,-445.28,6.62,0,,top_route_01's netlist; noise repair off; SP in SLVT; 22.0% SLVT
+top_groute_04,mkl_top,global route (trial),-2.52,-12.35,5.54,0,,as top_groute_03 with clk in the channel between rows 2 and 3
+top_groute_05,mkl_top,detailed route (trial),23.58,0.00,0.28,1,397318,interim netlist; broadcast on M6-M7 and collect on M4-M5; rejected
+top_groute_06,mkl_top,detailed route (trial),2.24,0.00,0.20,0,19997,interim netlist; broadcast on M4-M7 and collect on M4-M6; rejected
+top_route_02,mkl_top,final (GDS),28.03,0.00,5.21,0,0,9413 um2 cells; 52% with macros; 22.0% SLVT

@@ -99,6 +99,12 @@ lef = "$layout/mkl_tile/views/mkl_tile.lef"
 gds = "$layout/mkl_tile/final.gds"
 lib = { slow = "$layout/mkl_tile/views/mkl_tile_ss.lib", typical = "$layout/mkl_tile/views/mkl_tile_tt.lib", fast = "$layout/mkl_tile/views/mkl_tile_ff.lib" }
 
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]", "hwdata[31:11]"]
+reason = "an AHB-Lite slave with single-word registers needs neither the burst kind, the protection bits nor SEQ against NONSEQ, and the registers are at most 11 bits wide"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
@@ -136,6 +142,12 @@ reason = "the configuration holds still while the request or acknowledge is high
 scheme = "qualified"
 from = ["u_start_core.col_error_held*"]
 reason = "the core holds COL_ERROR from the end of a tree to the next start, and the fabric takes it when the synchronized acknowledge falls"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_en is 0, so every scan flop takes its functional input and the scan inputs carry nothing"
 
 [[inserted]]
 hold = { scan_en = 0 }
