@@ -91,8 +91,9 @@ ci-layout:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
 	$(MAKE) unit
-	$(MAKE) check-floorplan-bad checks-bad
+	$(MAKE) check-floorplan-bad
 	$(MAKE) ci-flow
+	$(MAKE) checks-bad
 	$(MAKE) early-tile early-top EARLY_TOP=build/mkl_top/place.def
 	$(MAKE) check-floorplan
 	$(MAKE) equiv-tile EQUIV_TILE=build/mkl_tile/final.v

@@ -11,9 +11,10 @@ SOURCE = "rtl/mkl_dig_fifo.sv"
 
 RESET = """    if (rst) begin
       out_valid_q <= 1'b0;
-    end else if (out_free) begin
+      skid_valid_q <= 1'b0;
 """
-NO_RESET = """    if (out_free) begin
+NO_RESET = """    if (rst) begin
+      skid_valid_q <= 1'b0;
 """
 
 
