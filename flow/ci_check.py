@@ -5,6 +5,7 @@ import fnmatch
 import pathlib
 import re
 import sys
+import tomllib
 
 if len(sys.argv) != 3:
     sys.exit("usage: ci_check.py LEVEL LOG")
@@ -25,9 +26,37 @@ counts = re.findall(r"Number of violations = (\d+)", text)
 if counts and int(counts[-1]):
     faults.append(f"router: {counts[-1]} violations after the last pass")
 
+# Input ports that the sign-off configuration allows as unread drive nothing, so check_setup names them
+# as unconstrained endpoints; every other name it gives is a fault.
+allowed = []
+configuration = pathlib.Path(f"signoff/{level}.toml")
+if configuration.is_file():
+    for entry in tomllib.loads(configuration.read_text()).get("allow", []):
+        if entry.get("what") == "unread_input":
+            allowed += entry.get("names", [])
+
+
+def unread(name):
+    base, _, index = name.partition("[")
+    for pattern in allowed:
+        stem, _, span = pattern.partition("[")
+        if stem != base:
+            continue
+        if not span:
+            return True
+        bounds = [int(number) for number in span.rstrip("]").split(":")]
+        if index and min(bounds) <= int(index.rstrip("]")) <= max(bounds):
+            return True
+    return False
+
+
 # constraints: check_setup's warnings, and SDC lines that found nothing
-for line in re.findall(r"^Warning: There (?:are|is) .*$", text, re.M):
-    faults.append(f"constraints: {line.removeprefix('Warning: ')}")
+for match in re.finditer(r"^Warning: There (?:are|is) (.*)\n((?:  \S.*\n)*)", text, re.M):
+    names = match[2].split()
+    if "unconstrained endpoint" in match[1] and names and all(unread(name) for name in names):
+        print(f"ci_check {level}: {len(names)} unconstrained endpoints, all unread inputs that the sign-off configuration allows")
+        continue
+    faults.append(f"constraints: There are {match[1]} {' '.join(names[:5])}")
 for line in re.findall(r"^\[WARNING STA-\d+\] .*(?:not found|does nothing).*$", text, re.M):
     faults.append(f"constraints: {line}")
 
