@@ -15,17 +15,18 @@ gds = "$layout/mkl_tile/final.gds"
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 
+# The ring inputs arrive from a flop of the top, at least 15 ps after the clock (the derivation is in the SDC).
 [[timing.port]]
 name = "bcast_in*"
-input_ns = [0.0, 0.56]
+input_ns = [0.015, 0.56]
 
 [[timing.port]]
 name = "absorb_in*"
-input_ns = [0.0, 0.56]
+input_ns = [0.015, 0.56]
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.0, 0.56]
+input_ns = [0.015, 0.56]
 
 [[timing.port]]
 name = "sbox_out*"
