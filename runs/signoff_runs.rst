@@ -78,5 +78,9 @@ in ``func``::
 Both misses are recovery and removal at the asynchronous clear of the
 request synchronizer, driven by the core reset synchronizer's output. The
 flow's repair works on setup and hold only and does not see them. The next
-fix is a delay on that reset net in the ECO stage. The ring's paths across
-the tile boundary meet in this flat run.
+fix is a delay on that reset net in the ECO stage. The script prints only
+the worst path of each corner, and the TNS of -4.2 ps at SS says that a few
+more ends miss by a little, which this record has not read. The run also
+loaded both of the kit's FF versions of the simple RVT library (211120 and
+250407) and warned of arcs that differ between them, so its FF figures are
+to be repeated with one version.
