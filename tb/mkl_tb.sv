@@ -909,7 +909,8 @@ module mkl_tb;
     accept_then_abort("shapes_beats1020", 1020, 0, 600);
     accept_then_abort("deep", 1, 16, 400);
 
-    // 256 blocks in both banks
+    // 256 blocks in both banks, with gaps in the stream while the beat count is past 511
+    set_source(SOURCE_GAPS, 90);
     run_tree("shapes_beats1023");
   endtask
 
@@ -1082,11 +1083,34 @@ module mkl_tb;
     run_tree("busy_a");
   endtask
 
+  // release of the core reset as the fabric sees it
+  real release_clk_edge;
+  real release_fclk_edge;
+  bit  release_edges_clear = 1'b0;
+
+  // The core's synchronizer releases at the second clk edge after rst_n rises and the fabric's two-flop
+  // copy takes that at the next fclk edge. Edges within 5 ps of each other leave the count open, so such
+  // an iteration is not judged to the edge.
+  task automatic watch_core_release(input real rise_time);
+    real first_edge;
+    release_edges_clear = 1'b0;
+    @(posedge clk);
+    first_edge = $realtime;
+    @(posedge clk);
+    release_clk_edge = $realtime;
+    @(posedge fclk);
+    release_fclk_edge = $realtime;
+    release_edges_clear = first_edge - rise_time > 0.005 && first_edge - rise_time < period_ns - 0.005
+                          && release_fclk_edge - release_clk_edge > 0.005
+                          && release_fclk_edge - release_clk_edge < FCLK_PERIOD - 0.005;
+  endtask
+
   // rst_n alone in mid-traffic, with a chain of transfers around it
   task automatic core_reset_iteration(input int reset_cycles, input int chain_kind, input int chain_offset,
                                       input bit tree_running);
     real fall_time;
     real rise_time;
+    real busy_until;
     int  last_busy;
     int  first_okay;
     longint limit;
@@ -1127,6 +1151,9 @@ module mkl_tb;
     #(reset_cycles * period_ns);
     rst_n = 1'b1;
     rise_time = $realtime;
+    fork
+      watch_core_release(rise_time);
+    join_none
 
     // the next tree's first beat waits at the port from the first cycle after reset
     if (tree_running) begin
@@ -1135,6 +1162,12 @@ module mkl_tb;
     end
     while (chain_running)
       @(posedge fclk);
+
+    // The window ends at the fourth fclk edge from the one that takes the core's release, two for the
+    // fabric's synchronizer and two after it.
+    busy_until = release_fclk_edge + 3 * FCLK_PERIOD;
+    if (!release_edges_clear)
+      note("clock edges too close to judge the end of the core reset window to the edge");
 
     last_busy  = -100;
     first_okay = -1;
@@ -1149,6 +1182,12 @@ module mkl_tb;
           last_busy = $rtoi((taken - rise_time) / FCLK_PERIOD + 1.0);
         if (taken > fall_time && taken <= rise_time + 3 * FCLK_PERIOD && !status[BUSY])
           fail($sformatf("STATUS reads %h %0.2f ns after rst_n rose, expected BUSY", status, taken - rise_time));
+        if (release_edges_clear && taken > fall_time && taken < busy_until + 0.1 && !status[BUSY])
+          fail($sformatf("STATUS reads %h %0.2f ns from the end of the core reset window, expected BUSY",
+                         status, taken - busy_until));
+        if (release_edges_clear && taken > busy_until + 0.1 && status[BUSY])
+          fail($sformatf("STATUS reads %h %0.2f ns from the end of the core reset window, expected idle",
+                         status, taken - busy_until));
         if (taken > rise_time + 12 * FCLK_PERIOD && status != (tree_running ? 32'h1 << ABORTED : 32'h0))
           fail($sformatf("STATUS reads %h %0.2f ns after rst_n rose, expected %s", status, taken - rise_time,
                          tree_running ? "ABORTED alone" : "0"));
@@ -1162,6 +1201,10 @@ module mkl_tb;
           fail($sformatf("START got OKAY %0.2f ns after rst_n rose, inside the reset window", taken - rise_time));
         if (error && taken > rise_time + 12 * FCLK_PERIOD && first_okay < 0)
           fail($sformatf("START got ERROR %0.2f ns after rst_n rose", taken - rise_time));
+        if (release_edges_clear && !error && taken < busy_until + 0.1)
+          fail($sformatf("START got OKAY %0.2f ns from the end of the core reset window", taken - busy_until));
+        if (release_edges_clear && error && taken > busy_until + 0.1 && first_okay < 0)
+          fail($sformatf("START got ERROR %0.2f ns from the end of the core reset window", taken - busy_until));
       end
     end
     if (chain_kind == 1)
@@ -1523,7 +1566,8 @@ module mkl_tb;
     set_watchdog(60000);
     set_source(SOURCE_GAPS, 90);
     set_sink(SINK_RANDOM, 70);
-    run_tree("long_25");
+    // 16 leaves for 14 leaf areas, which wrap short of the end of each bank
+    run_tree("long_33");
     set_source(SOURCE_ALWAYS, 100);
     set_sink(SINK_ALWAYS, 100);
     run_tree("long_23");

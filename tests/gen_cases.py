@@ -118,9 +118,9 @@ def case_table():
     add("deep", 10, 1)
     add("deep_blocks", 7, 5)
 
-    # long leaves
+    # long leaves, long_33 with more leaves than the column memory holds
     add("long_23", 3, 91)
-    add("long_25", 4, 99)
+    add("long_33", 4, 131)
 
     # leaf latency
     add("timing_1", 0, 1)
