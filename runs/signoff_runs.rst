@@ -84,3 +84,17 @@ more ends miss by a little, which this record has not read. The run also
 loaded both of the kit's FF versions of the simple RVT library (211120 and
 250407) and warned of arcs that differ between them, so its FF figures are
 to be repeated with one version.
+
+Mutants, ``mutants_top_01``
+---------------------------
+
+``--only coverage,mutants`` on the top (commit ``96dc2c0``): coverage
+passed, and the bench caught 28 of 30 mutants over all modules and 17 of 20
+in control logic. Three survivors now have a test (commit ``3a16472``): the
+fabric's copy of the core reset released one edge early, the column writer's
+beat count losing bit 9 across a stream gap past beat 511, and the leaf-area
+wrap at the end of a bank. Two change no port under any input and stay as
+survivors of that draw: ``more_blocks`` of context 7 inverted, whose only
+reader samples it at the edges where it holds its true value, and the load
+condition of ``u_store.current_tag_q``, a register that nothing reads. The
+draw changes with the reworked stream-port RTL, so the next run is CI's.
