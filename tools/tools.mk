@@ -17,8 +17,6 @@ EQUIV = $(EQCHECK) --config
 
 # Layout hooks
 # A stage of the flow sources the file that PNR_HOOK_<level>_<stage> names, once its design and constraints are read.
-PNR_HOOK_mkl_top_place = tools/hooks/laypnr_top.tcl
-PNR_HOOK_mkl_top_cts = tools/hooks/laypnr_top.tcl
 PNR_HOOK_mkl_top_groute = tools/hooks/laypnr_top.tcl
 PNR_HOOK_mkl_top_eco = tools/hooks/laypnr_top.tcl
 
