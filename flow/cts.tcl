@@ -49,8 +49,11 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
   -no_gate_clones
 report_cts
 
-# SRAMs onto the register tree, each on the leaf net of the register nearest
-# its clock pin
+# SRAMs onto the register tree
+# Each SRAM gets a buffer of its own beside the leaf buffer of the register
+# nearest its clock pin, fed from the same net. Hung on the leaf net itself,
+# a facing pair of SRAMs took the clock slew of its 64 registers to 84 ps at
+# the typical corner, over the limit of 60.
 if {[llength $ram_clocks] > 0} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -61,6 +64,8 @@ if {[llength $ram_clocks] > 0} {
     set box [$inst getBBox]
     lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$clock getNet]]
   }
+  set ram_buffer [[ord::get_db] findMaster $ram_clock_buffer]
+  set index 0
   foreach iterm $ram_clocks {
     set box [$iterm getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -69,12 +74,26 @@ if {[llength $ram_clocks] > 0} {
     foreach leaf $leaves {
       lassign $leaf lx ly net
       set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net] }
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $net $lx $ly] }
     }
-    $iterm connect [lindex $best 1]
-    puts [format "cts: %s/%s on %s, %.1f um from its register" [plain_name [$iterm getInst]] $ram_clock_pin \
-      [plain_name [lindex $best 1]] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+    lassign $best distance leaf_net lx ly
+    set feed ""
+    foreach driver [$leaf_net getITerms] {
+      if {[$driver isOutputSignal]} { set feed [[[$driver getInst] findITerm A] getNet] }
+    }
+    set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$index]
+    $buffer setLocation $lx $ly
+    $buffer setPlacementStatus PLACED
+    set ram_net [odb::dbNet_create $block clknet_ram_$index]
+    $ram_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $ram_net
+    $iterm connect $ram_net
+    incr index
+    puts [format "cts: %s/%s on clkbuf_ram_%d beside %s, %.1f um from its register" [plain_name [$iterm getInst]] \
+      $ram_clock_pin [expr {$index - 1}] [plain_name $leaf_net] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
   }
+  global_connect
 }
 
 # Port budgets follow the tree: the SDC is read again with the tree built,
