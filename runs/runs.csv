@@ -20,3 +20,4 @@ top_groute_04,mkl_top,global route (trial),-2.52,-12.35,5.54,0,,as top_groute_03
 top_groute_05,mkl_top,detailed route (trial),23.58,0.00,0.28,1,397318,interim netlist; broadcast on M6-M7 and collect on M4-M5; rejected
 top_groute_06,mkl_top,detailed route (trial),2.24,0.00,0.20,0,19997,interim netlist; broadcast on M4-M7 and collect on M4-M6; rejected
 top_route_02,mkl_top,final (GDS),28.03,0.00,5.21,0,0,9413 um2 cells; 52% with macros; 22.0% SLVT
+top_route_03,mkl_top,final (GDS),7.63,0.00,5.31,0,0,12027 um2 cells; 54% with macros; 22.0% SLVT; noise repair off from global route
