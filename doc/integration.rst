@@ -46,15 +46,14 @@ no make target yet, are these:
      - both
      - none, kept as sources
      - ``constraints/mkl_tile.sdc``, ``constraints/mkl_top.sdc``
-   * - GDS
+   * - routed netlist, DEF and GDS
      - both
-     - none yet
-     - the sign-off configurations read ``build/<level>/final.gds`` and
-       ``build/<level>/final.def``
-   * - SPEF
+     - ``mkl_tile-finish``, ``mkl_top-finish``
+     - ``build/<level>/final.v``, ``final.def``, ``final.gds``
+   * - SPEF at SS, TT and FF
      - both
-     - none yet
-     -
+     - ``signoff-tile``, ``signoff-top`` (the sign-off command extracts)
+     - ``build/signoff/<level>/parasitics/SS.spef`` and so on
    * - LEF abstract and Liberty
      - top
      - none yet
@@ -63,10 +62,9 @@ no make target yet, are these:
 ``place-tile`` and ``place-top`` are the Makefile's short names for the
 layout targets ``mkl_tile-place`` and ``mkl_top-place`` of
 ``flow/flow.mk``, and ``floorplan-tile`` and ``floorplan-top`` stop one stage
-earlier. The tile's views are written from its placed database (the stage
-that ``TILE_VIEW_STAGE`` names), one corner in each session and without the
-constraints' driving cells. Until they are written from the routed tile,
-every top figure that rests on them is an estimate.
+earlier. The tile's views are written from its routed database (the stage
+that ``TILE_VIEW_STAGE`` names, ``final``), one corner in each session and
+without the constraints' driving cells.
 
 The SDC files hold both modes, ``func`` and ``shift``, chosen by
 ``SIGNOFF_MODE`` (a Tcl variable or an environment variable, ``func`` when
@@ -274,9 +272,12 @@ Open items
 The figures below are those of the run records, and neither level is signed
 off.
 
-* The flow ends at placement at both levels, so there is no clock tree,
-  routing, GDS, SPEF or view of the top yet.
-* At the top's trial global route (``top_groute_01``), SP to P_in misses by
-  11 ps and the mid-spine paths by up to 59 ps (estimates).
-* Hold, the IR drop and the slice distance after routing have not been
-  checked.
+* The tile's static drop is 0.62% on VDD and 0.60% on VSS against 0.5%
+  (``runs/signoff_runs.rst``).
+* The top has no whole sign-off run of its final layout yet, so its drop,
+  DRC and LVS on the final GDS are not known.
+* Flat timing showed a recovery and removal miss at the request
+  synchronizer's asynchronous clear, on an earlier layout of the top.
+* The top's LEF and Liberty views are not written, since nothing above the
+  top needs them in this project.
+* Every figure that rests on the SRAMs' typical-only view is an estimate.
