@@ -278,6 +278,6 @@ off.
   DRC and LVS on the final GDS are not known.
 * Flat timing showed a recovery and removal miss at the request
   synchronizer's asynchronous clear, on an earlier layout of the top.
-* The top's LEF and Liberty views are not written, since nothing above the
-  top needs them in this project.
+* The top's LEF and its SS and FF timing views, which the hand-off needs,
+  are not written yet.
 * Every figure that rests on the SRAMs' typical-only view is an estimate.
