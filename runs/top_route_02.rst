@@ -15,7 +15,7 @@ Noise repair and the SLVT share
 repair on the global routes had buffered 16,946 nets over the tiles against
 their neighbours' noise. No limit asks for that. The router's own setting
 that turns it off now stands in the top's layout hook
-(``tools/hooks/laypnr_top.tcl``), which the placement, clock tree, global
+(in ``tools/hooks/``), which the placement, clock tree, global
 route and ECO stages source. The swap back to LVT then holds the share at
 22.0% in every stage from global route on::
 
@@ -42,7 +42,7 @@ noise repair off, the same netlist met both segments at global route
 (``top_groute_03``).
 
 We also tried the layers that the floorplan plans for the spine, by a rule
-on the nets of each segment (laypnr's ``set_net_routing``). With the
+on the nets of each segment (a net rule of the router's own, set by a hook). With the
 broadcast on M6 and M7 and the collect wires on M4 and M5
 (``top_groute_05``), global routing passed, but the router was left with
 397,318 violations. Each trunk's twelve tile pins lie on the two tile edges,
