@@ -78,3 +78,15 @@ proc source_hook {} {
     uplevel #0 [list source $::env(HOOK)]
   }
 }
+
+# Electrical repair with scan_en free. The case analysis that holds it in func
+# hides the slews of its tree, which sign-off checks without it, and a long
+# leaf of the tree read 108 ps here against 363 ps there. The enable is held
+# at 0 again after, as the SDC holds it in func, the mode that the flow times.
+# Slews keep 5% in hand, since sign-off's extraction at SS read delay cells
+# at SRAM inputs 3% slower than the flow's.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+}

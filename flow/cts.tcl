@@ -106,7 +106,7 @@ report_clock_skew
 report_corners tree
 
 # repair
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 # Ends that still miss hold may take setup slack, and setup repair wins back

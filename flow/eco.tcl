@@ -53,6 +53,7 @@ repair_timing -setup -setup_margin $setup_margin
 # A margin just under 0 pads no end that meets hold already. Padding for
 # coupling here cost the tile's P_in ends 10 ps of setup once routed again.
 repair_hold -0.01
+repair_electrical
 repair_timing -setup -setup_margin 0 -sequence {size vt_swap swap}
 limit_slvt $slvt_share $slvt_swap_slack
 

@@ -20,11 +20,13 @@ report_corners routed
 
 # repair
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 repair_hold 0 -allow_setup_violations
 repair_timing -setup
+# again for the delay cells that hold repair added
+repair_electrical
 limit_slvt $slvt_share $slvt_swap_slack
 detailed_placement
 global_route -end_incremental

@@ -18,9 +18,31 @@ source flow/scan_stitch.tcl
 # below builds the tree under it.
 insert_buffer -net scan_en -buffer_cell $scan_enable_buffer -buffer_name scan_en_root -net_name scan_en_tree
 
+# A buffer at each input that meets logic or a block directly. Repair leaves
+# inputs with ample slack as they come, and sign-off wants a buffer at every
+# port that switches.
+if {[info exists input_buffer]} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set buffered 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB|INV|CKINV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -net [$net getName] -buffer_cell $input_buffer -buffer_name input_buffer_$buffered \
+      -net_name input_net_$buffered
+    incr buffered
+  }
+  puts "place: $buffered inputs buffered"
+}
+
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 improve_placement
 
