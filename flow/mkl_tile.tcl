@@ -28,8 +28,13 @@ set tap_halo 2
 
 # power grid
 set grid_pin_layer M6
+# The west band holds the port registers and the clock's leaf buffers that
+# drive them, and its static drop read 4.3 mV against 2.5 mV in the east
+# half (signoff_tile_02): three more M5 pairs halve the strap pitch there,
+# over the first 16 um from the pin edge.
 set grid_straps {
   {M5 0.120 0.072 5.40 0.300}
+  {M5 0.120 0.072 5.40 3.000 3}
   {M6 0.288 0.096 5.40 0.513}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}

@@ -17,9 +17,12 @@ proc connect_layers {grid connect} {
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+# A strap set may give a count, which ends it after that many pairs.
 foreach strap $grid_straps {
-  lassign $strap layer width spacing pitch offset
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  lassign $strap layer width spacing pitch offset count
+  set limit {}
+  if {$count ne ""} { set limit [list -number_of_straps $count] }
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset {*}$limit
 }
 foreach connect $grid_connects {
   connect_layers core $connect
