@@ -34,7 +34,7 @@ SIGNOFF_CORES ?= 4
 EARLY_TOP ?= build/mkl_top/synth/mkl_top.v
 
 .PHONY: signoff signoff-tile signoff-top early early-tile early-top sources
-# make signoff rebuilds both levels to GDS (the tile's views too), runs the sign-off command on each, one at
+# make signoff rebuilds both levels to GDS and their views, runs the sign-off command on each, one at
 # a time, and then our own checks on the final data.
 signoff: signoff-top
 	$(MAKE) checks CHECK_STAGE=final CLOCK_STAGE=final
@@ -44,7 +44,7 @@ signoff-tile:
 	$(SIGNOFF) signoff/mkl_tile.toml -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-tile
-	$(MAKE) mkl_top-finish
+	$(MAKE) mkl_top-finish mkl_top-views
 	$(SIGNOFF) signoff/mkl_top.toml -j $(SIGNOFF_CORES)
 
 early: early-tile early-top

@@ -13,9 +13,8 @@ Hand-off views
 --------------
 
 Each level is built in stages, and every stage writes under
-``build/<level>/`` (``build/mkl_tile`` or ``build/mkl_top``). The flow now
-reaches placement at both levels. The views that exist, and those that have
-no make target yet, are these:
+``build/<level>/`` (``build/mkl_tile`` or ``build/mkl_top``). The views and
+the make targets that write them are these:
 
 .. list-table::
    :header-rows: 1
@@ -34,14 +33,13 @@ no make target yet, are these:
      - ``place-tile``, ``place-top``
      - ``build/<level>/place.v``, ``build/<level>/place.def``
    * - LEF abstract
-     - tile
-     - ``mkl_tile-views``
-     - ``build/mkl_tile/views/mkl_tile.lef``
+     - both
+     - ``mkl_tile-views``, ``mkl_top-views`` (``views`` for both)
+     - ``build/<level>/views/<level>.lef``
    * - Liberty at SS, TT and FF
-     - tile
-     - ``mkl_tile-views``
-     - ``build/mkl_tile/views/mkl_tile_ss.lib``, ``mkl_tile_tt.lib``,
-       ``mkl_tile_ff.lib``
+     - both
+     - ``mkl_tile-views``, ``mkl_top-views``
+     - ``build/<level>/views/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
    * - SDC
      - both
      - none, kept as sources
@@ -54,17 +52,17 @@ no make target yet, are these:
      - both
      - ``signoff-tile``, ``signoff-top`` (the sign-off command extracts)
      - ``build/signoff/<level>/parasitics/SS.spef`` and so on
-   * - LEF abstract and Liberty
-     - top
-     - none yet
-     -
 
 ``place-tile`` and ``place-top`` are the Makefile's short names for the
 layout targets ``mkl_tile-place`` and ``mkl_top-place`` of
 ``flow/flow.mk``, and ``floorplan-tile`` and ``floorplan-top`` stop one stage
-earlier. The tile's views are written from its routed database (the stage
-that ``TILE_VIEW_STAGE`` names, ``final``), one corner in each session and
-without the constraints' driving cells.
+earlier. Each level's views are written from its routed database (the
+stage that ``VIEW_STAGE_<level>`` names, ``final`` for both), one corner in
+each session, since with several corners loaded the fast view got the slow
+corner's clock-to-output, and without the constraints' driving cells, which
+the timing model would count into every arc. The top's timing views leave
+out the path exceptions that name ``-through`` or ``-to`` points, as the
+layout tool warns, so they may be tighter than the block.
 
 The SDC files hold both modes, ``func`` and ``shift``, chosen by
 ``SIGNOFF_MODE`` (a Tcl variable or an environment variable, ``func`` when
@@ -278,6 +276,4 @@ off.
   DRC and LVS on the final GDS are not known.
 * Flat timing showed a recovery and removal miss at the request
   synchronizer's asynchronous clear, on an earlier layout of the top.
-* The top's LEF and its SS and FF timing views, which the hand-off needs,
-  are not written yet.
 * Every figure that rests on the SRAMs' typical-only view is an estimate.

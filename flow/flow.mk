@@ -106,25 +106,36 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 flow/pins/mkl_tile.pins flow/pins/mkl_top_south.pins &: flow/pins/generate.py flow/mkl_tile.tcl flow/mkl_top.tcl
 	python3 flow/pins/generate.py
 
-# Views of the placed tile for the top, each corner in a session of its own
-build/mkl_tile/logs/views.inputs: build/mkl_tile/$(TILE_VIEW_STAGE).odb constraints/mkl_tile.sdc flow/views.tcl \
-  flow/common.tcl flow/mkl_tile.tcl FORCE
-	$(call content_stamp,$@,$(filter-out FORCE,$^),$(TILE_VIEW_STAGE))
-build/mkl_tile/views/mkl_tile.lef build/mkl_tile/views/mkl_tile_ss.lib build/mkl_tile/views/mkl_tile_ff.lib \
-  build/mkl_tile/views/mkl_tile_tt.lib &: build/mkl_tile/logs/views.inputs
-	@mkdir -p build/mkl_tile/views
-	$(call flow_views,SS)
-	$(call flow_views,FF)
-	$(call flow_views,TT)
+# Views of each level, each corner in a session of its own: the tile's for the top, the top's for the chip
+VIEW_STAGE_mkl_tile ?= $(TILE_VIEW_STAGE)
+VIEW_STAGE_mkl_top ?= final
 
-define flow_views
-	@echo "flow: mkl_tile views at $(1), log in build/mkl_tile/logs/views_$(1).log"
-	@$(call flow_environment,mkl_tile) CORNER=$(1) STAGE=$(TILE_VIEW_STAGE) TIMING_VIEWS=1 $(PNR) flow/views.tcl > build/mkl_tile/logs/views_$(1).log 2>&1 \
-	  || { tail -n 30 build/mkl_tile/logs/views_$(1).log; exit 1; }
+define flow_level_views
+build/$(1)/logs/views.inputs: build/$(1)/$$(VIEW_STAGE_$(1)).odb constraints/$(1).sdc flow/views.tcl \
+  flow/common.tcl flow/$(1).tcl $($(1)_macros) FORCE
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),$$(VIEW_STAGE_$(1)))
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_ff.lib \
+  build/$(1)/views/$(1)_tt.lib &: build/$(1)/logs/views.inputs
+	@mkdir -p build/$(1)/views
+	$$(call flow_views,$(1),SS)
+	$$(call flow_views,$(1),FF)
+	$$(call flow_views,$(1),TT)
+
+.PHONY: $(1)-views
+$(1)-views: build/$(1)/views/$(1).lef
 endef
 
-.PHONY: mkl_tile-views
-mkl_tile-views: build/mkl_tile/views/mkl_tile.lef
+# $(call flow_views,LEVEL,CORNER)
+define flow_views
+	@echo "flow: $(1) views at $(2), log in build/$(1)/logs/views_$(2).log"
+	@$(call flow_environment,$(1)) CORNER=$(2) STAGE=$(VIEW_STAGE_$(1)) TIMING_VIEWS=1 $(PNR) flow/views.tcl > build/$(1)/logs/views_$(2).log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/views_$(2).log; exit 1; }
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_views,$(level))))
+
+.PHONY: views
+views: mkl_tile-views mkl_top-views
 
 # pictures
 picture_width_mkl_tile := 240

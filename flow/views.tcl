@@ -1,4 +1,4 @@
-# Abstract and timing view of the tile for the top, one corner a session
+# Abstract and timing views of a level, one corner a session
 source flow/common.tcl
 
 set stage $::env(STAGE)
