@@ -67,13 +67,17 @@ set tap_distance 25
 set tap_halo 2
 
 # power grid
+# M8 and M9 carry no signal. At a 32.4 um pitch the west tiles, with a VDD
+# strap 17 um beyond their east edge, read 2.42% of static drop against 2.0%
+# (top_lay_01), most of it on the M7 straps between M8 feeds and along M8 to
+# the M9 straps; at half that pitch each tile has three straps of each net.
 set grid_pin_layer M9
 set grid_straps {
   {M5 0.120 0.072 5.40 0.300}
   {M6 0.288 0.096 5.40 0.513}
   {M7 0.544 0.544 10.80 2.000}
-  {M8 1.600 1.600 32.40 4.000}
-  {M9 1.600 1.600 32.40 4.000}
+  {M8 1.600 1.600 16.20 4.000}
+  {M9 1.600 1.600 16.20 4.000}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 {0.078 0.078}} {M7 M8} {M8 M9 {0.114 0.114}}}
 set macro_grids [list \
