@@ -102,7 +102,7 @@ lib = { slow = "$layout/mkl_tile/views/mkl_tile_ss.lib", typical = "$layout/mkl_
 # Structure
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot", "htrans[0]", "hwdata[31:11]"]
+names = ["hburst", "hprot", "htrans[0]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "an AHB-Lite slave with single-word registers needs neither the burst kind, the protection bits nor SEQ against NONSEQ, and the registers are at most 11 bits wide"
 
 # Crossings
