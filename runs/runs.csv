@@ -21,3 +21,11 @@ top_groute_05,mkl_top,detailed route (trial),23.58,0.00,0.28,1,397318,interim ne
 top_groute_06,mkl_top,detailed route (trial),2.24,0.00,0.20,0,19997,interim netlist; broadcast on M4-M7 and collect on M4-M6; rejected
 top_route_02,mkl_top,final (GDS),28.03,0.00,5.21,0,0,9413 um2 cells; 52% with macros; 22.0% SLVT
 top_route_03,mkl_top,final (GDS),7.63,0.00,5.31,0,0,12027 um2 cells; 54% with macros; 22.0% SLVT; noise repair off from global route
+top_route_04,mkl_top,final (GDS),19.08,0.00,6.04,0,0,10974 um2 cells; 53% with macros; 22.0% SLVT; 302 inputs buffered
+tile_route_03,mkl_tile,final (GDS and views),9.13,0.00,5.45,0,0,3317 um2 cells; 65% of the core; 18.4% SLVT; scan_en repaired free of case analysis
+top_route_05,mkl_top,final (GDS),6.44,0.00,4.65,0,0,11388 um2 cells; 53% with macros; 22.0% SLVT; on tile_route_03
+tile_route_04,mkl_tile,final (GDS and views),5.43,0.00,5.40,0,0,3315 um2 cells; 65% of the core; 18.0% SLVT; slews 5% in hand
+top_route_06,mkl_top,final (GDS),5.14,0.00,5.12,0,0,11312 um2 cells; 53% with macros; 21.4% SLVT; on tile_route_04
+tile_route_05,mkl_tile,final (GDS and views),5.63,0.00,2.35,0,0,3329 um2 cells; 65% of the core; 18.9% SLVT; M5 pitch halved over the pin edge
+top_route_07,mkl_top,final (GDS and views),18.52,0.00,5.64,0,0,11354 um2 cells; 53% with macros; 21.3% SLVT; on tile_route_05
+top_route_08,mkl_top,final (GDS and views),34.67,0.00,5.49,0,0,11279 um2 cells; 53% with macros; 22.0% SLVT; M8 and M9 pitch halved
