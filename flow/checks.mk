@@ -114,7 +114,7 @@ flat_signoff_args = --top-netlist build/signoff/mkl_top/layout/final.v --tile-ne
 flat_place_args = --top-netlist build/mkl_top/place.v --tile-netlist build/mkl_tile/place.v
 FLAT_ARGS ?= $(flat_$(FLAT_SOURCE)_args)
 
-.PHONY: flat-timing flat-timing-bad
+.PHONY: flat-timing flat-timing-bad flat-timing-parasitics-bad
 flat-timing:
 	python3 scripts/flat_timing.py $(FLAT_ARGS) --work $(CHECKS_DIR)/flat_timing
 
@@ -122,3 +122,10 @@ flat-timing:
 flat-timing-bad:
 	$(call expect_failure,flat_timing,python3 scripts/flat_timing.py $(FLAT_ARGS) \
 	  --extra-sdc tests/cases/flat_timing_bad/tight_clock.sdc --work $(CHECKS_DIR)/flat_timing_bad,WNS -)
+
+# With sign-off's files, a top parasitics file that holds no net must leave drivers unannotated and fail.
+flat_bad_parasitics_args = $(subst build/signoff/mkl_top/parasitics/SS.spef,tests/cases/flat_timing_bad/clock_net_only.spef,$(subst \
+  build/signoff/mkl_top/parasitics/FF.spef,tests/cases/flat_timing_bad/clock_net_only.spef,$(flat_signoff_args)))
+flat-timing-parasitics-bad:
+	$(call expect_failure,flat_timing,python3 scripts/flat_timing.py $(flat_bad_parasitics_args) \
+	  --work $(CHECKS_DIR)/flat_timing_parasitics_bad,without parasitics)

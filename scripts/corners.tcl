@@ -25,11 +25,23 @@ proc read_corner {corner macro_files} {
   return $files
 }
 
-# Scenes ss and ff. Every library is read before the first scene is
-# defined: a scene defined earlier took the corner read after it.
-proc define_corner_scenes {slow_macro_files fast_macro_files} {
-  set slow [read_corner SS $slow_macro_files]
-  set fast [read_corner FF $fast_macro_files]
-  define_scene ss -liberty $slow
-  define_scene ff -liberty $fast
+# The slow and fast corners' files, read before the design is linked. Every
+# library is read before the first scene is defined: a scene defined earlier
+# took the corner read after it.
+proc read_corner_libraries {slow_macro_files fast_macro_files} {
+  global corner_files
+  set corner_files(ss) [read_corner SS $slow_macro_files]
+  set corner_files(ff) [read_corner FF $fast_macro_files]
+}
+
+# Scenes ss and ff, each with the parasitics read under its own name if
+# there are any. Parasitics read with read_spef -corner reach no scene, and
+# the nets then keep only their pins' capacitance.
+proc define_corner_scenes {{with_parasitics 0}} {
+  global corner_files
+  foreach scene {ss ff} {
+    set spef {}
+    if {$with_parasitics} { set spef [list -spef $scene] }
+    define_scene $scene -liberty $corner_files($scene) {*}$spef
+  }
 }

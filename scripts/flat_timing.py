@@ -65,6 +65,17 @@ def main():
         print(f"FAIL flat_timing: sta stopped (exit {result.returncode}, log {log})")
         return 1
 
+    # With parasitics, every loaded driver of both scenes must be annotated.
+    if given:
+        annotation = dict(re.findall(r"^flat: (ss|ff) parasitics, (\d+) loaded drivers unannotated", text, re.M))
+        if set(annotation) != {"ss", "ff"}:
+            print(f"FAIL flat_timing: no annotation count for both scenes (log {log})")
+            return 1
+        unannotated = {scene: int(count) for scene, count in annotation.items() if int(count)}
+        if unannotated:
+            print(f"FAIL flat_timing: loaded drivers without parasitics: {unannotated} (log {log})")
+            return 1
+
     results = {scene: (float(setup), float(tns), float(hold)) for scene, setup, tns, hold in figures}
     setup = min(values[0] for values in results.values())
     tns = min(values[1] for values in results.values())
