@@ -99,7 +99,7 @@ def trace_chains(module, outputs_of, black_boxes):
                 break
             if re.match(r"^(BUF|HB)", master):
                 net = resolve(connections["A"][0])
-            elif master.startswith("INV"):
+            elif re.match(r"^(INV|CKINV)", master):
                 inversions += 1
                 net = resolve(connections["A"][0])
             elif re.match(r"^SDF[HL]", master) and pin == "QN":
