@@ -312,22 +312,29 @@ The tile builds its own tree from its ``clk`` pin to its 1,690 flops, and
 the tile's Liberty carries the resulting insertion delay. The top's tree must
 balance it. Each tile's ``clk`` pin has to be reached earlier than the top's
 registers by the tile's insertion delay and the gate's delay, so that P_in,
-P_out and S see the same edge as SP and the mid-spine stage. Neither level
-has a clock tree yet, and the tile's views come from its placed database with
-an ideal clock, so the insertion delay to balance is not known yet. Clock
-nets route on M4 to M6 in the tile and on M4 to M7 in the top.
+P_out and S see the same edge as SP and the mid-spine stage. The tile's
+views come from its routed database, whose tree is 95 to 99 ps deep at SS
+(``tile_route_05``), and the top's tree builder balances each tile's pin to
+that. Sign-off's port-register skew is 10 ps at the top and 2 ps in the tile
+against 34 ps (``runs/signoff_runs.rst``). Clock nets route on M4 to M6 in
+the tile and on M4 to M7 in the top.
 
 Power grid
 ----------
 
 Both levels use the same grid over the rows. It has M1 and M2 rails along
 the rows (0.018 um wide), M5 straps 0.120 um wide and M6 straps 0.288 um
-wide, each as a VDD and VSS pair every 5.40 um. The tile's grid ends on M6,
-and its supply pins are its M6 straps.
+wide, each as a VDD and VSS pair every 5.40 um. The tile adds three M5 pairs
+over the first 16 um from its pin edge, which halve the M5 pitch where the
+port registers and the clock's leaf buffers that drive them sit; without
+them the tile's drop was 0.62% there (``runs/tile_route_05.rst``). The
+tile's grid ends on M6, and its supply pins are its M6 straps.
 
 The top adds M7 straps 0.544 um wide every 10.80 um, and M8 and M9 straps
-1.600 um wide every 32.40 um. Its supply pins are its M9 straps. Each tile's
-M6 straps join the top's M7 through via arrays at a cut pitch of 0.078 um,
+1.600 um wide every 16.20 um, which carry no signal. At 32.40 um the west
+tiles, whose nearest ``VDD`` strap east of them stood 17 um beyond their
+edge, read 2.42% of drop (``runs/signoff_runs.rst``). The top's supply pins
+are its M9 straps. Each tile's M6 straps join the top's M7 through via arrays at a cut pitch of 0.078 um,
 and the SRAMs join at M4 and M5 with a 2 um halo. The platform gives M8 and
 M9 no resistance, so the flow sets the extraction rules' values for them.
 
@@ -335,8 +342,8 @@ The static drop budget is 2.5% per rail. The top takes 2.0%, from its M9
 pins, which are fed at the accelerator's bumps, down to the tiles' M6 pins.
 The tile takes 0.5%, from its M6 pins to its cells. The top's analysis is to
 load each tile with the power of the tile's own sign-off run, and it counts
-5 mW for each 256x128 SRAM and 3 mW for each 256x64. The drop has not been analysed at
-either level yet.
+5 mW for each 256x128 SRAM and 3 mW for each 256x64. The figures of each
+level's sign-off run are in ``runs/signoff_runs.rst``.
 
 Scan
 ----

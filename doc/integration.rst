@@ -236,9 +236,9 @@ Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its M9
-straps, 1.600 um wide and running the height of the core. There are seven of
-each net, with the ``VSS`` straps centred at 5.08 + 32.40 k um and the
-``VDD`` straps 3.20 um east of them (k = 0 to 6). M8 straps of the same width
+straps, 1.600 um wide and running the height of the core. There are 13 of
+each net, with the ``VSS`` straps centred at 5.08 + 16.20 k um and the
+``VDD`` straps 3.20 um east of them (k = 0 to 12). M8 straps of the same width
 and pitch run east to west beneath them.
 
 The block's static drop budget is 2.5% per rail, 2.0% in the top's grid and
@@ -267,13 +267,17 @@ its responses and the start handshake are given in :doc:`interface`.
 Open items
 ----------
 
-The figures below are those of the run records, and neither level is signed
-off.
+The figures below are those of the run records (``runs/signoff_runs.rst``).
+The tile is signed off; the top is not.
 
-* The tile's static drop is 0.62% on VDD and 0.60% on VSS against 0.5%
-  (``runs/signoff_runs.rst``).
-* The top has no whole sign-off run of its final layout yet, so its drop,
-  DRC and LVS on the final GDS are not known.
-* Flat timing showed a recovery and removal miss at the request
-  synchronizer's asynchronous clear, on an earlier layout of the top.
-* Every figure that rests on the SRAMs' typical-only view is an estimate.
+* The top's DRC shows M4.S.2 markers (744 in ``signoff_top_02``) on every
+  SRAM's pin edge, between the kit's fakeram signal pins and the same
+  abstracts' own M4 supply stripes 24 nm from them. The kit has no layout
+  for these macros, so the GDS carries their LEF shapes; a real SRAM's
+  layout, merged at the chip, replaces them and must be checked there.
+* The project's clock check reads a spread of all the top's ``clk`` sinks
+  over its 34 ps limit: the SRAMs' clock pins come late and the tiles' early
+  against the registers' mean. Sign-off's clock checks and the timing at
+  both levels and flat pass.
+* Every figure that rests on the SRAMs' typical-only view is an estimate,
+  and so are the SRAMs' share of the power and drop.

@@ -85,6 +85,11 @@ loaded both of the kit's FF versions of the simple RVT library (211120 and
 250407) and warned of arcs that differ between them, so its FF figures are
 to be repeated with one version.
 
+Both readings were wrong, as ``flat_02`` to ``flat_05`` below show: the kit's
+file named 211120 is a link to the 250407 one, so only one version was ever
+read, and the script's parasitics reached no scene, so ``flat_01`` timed every
+net with its pins' capacitance alone. Its misses are void.
+
 Mutants, ``mutants_top_01``
 ---------------------------
 
@@ -98,3 +103,143 @@ survivors of that draw: ``more_blocks`` of context 7 inverted, whose only
 reader samples it at the edges where it holds its true value, and the load
 condition of ``u_store.current_tag_q``, a register that nothing reads. The
 draw changes with the reworked stream-port RTL, so the next run is CI's.
+
+Tile, ``signoff_tile_03`` and ``signoff_tile_04``
+-------------------------------------------------
+
+Whole runs on a frozen copy of ``tile_route_05`` (the tile with the denser M5
+supply over its pin edge), each from a clean clone at 8 cores, about 34
+minutes. ``signoff_tile_03`` (commit ``184d661``, with ``--record``) passed 26
+checks and failed ``record`` only because its pending row had nothing left
+to hold. ``signoff_tile_04`` (commit ``148dec2``, the row dropped and
+``runs/signoff.csv`` committed)::
+
+    PASS  ir      drop/VDD: 0.27443 % (at most 0.5); drop/VSS: 0.35314 % (at most 0.5)
+    PASS  slack   setup/func/SS: 0.006876 ns, bcast_in[21] to p_in_q[21]$_DFF_P_/D
+    PASS  drc, lvs, routing, clocks, electrical, bench, coverage, mutants, gatesim, equiv, rtl, crossings
+    figures: synth_cells=20011 cell_area_um2=3296.1 power_mw=22.228 setup_slack_ns=0.006876 hold_slack_ns=0.002095
+    SIGNOFF PASS mkl_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The tile is signed off at this layout (``runs/tile_route_05.rst``).
+
+Top layout checks, ``top_lay_01``
+---------------------------------
+
+``--only ir,drc,lvs,slack,clocks,electrical,routing,grid,macros,placement,corners,parasitics``
+on a frozen copy of ``top_route_07`` (the top on ``tile_route_05``, commit
+``184d661``), from the main checkout with ``-D layout=``, at 6 cores. The
+tile's power came from the ``--only ir,power`` run of ``tile_route_05``::
+
+    PASS  placement, grid, lvs, macros, electrical, parasitics, slack, corners, clocks, exceptions, constrained, sdc
+    FAIL  drc     rule/M4.S.2: 676 of 'Min. horizontal spacing between M4 : 40nm' at (133.90, 139.64) in mkl_top and 675 more
+    FAIL  ir      drop/VDD 2.42 % (the solver's own figure in ir/VDD.log), worst in g_tile[4].u_tile
+
+LVS now passes: the GDS merge places the mirrored tiles right. Every M4.S.2
+marker lies on an SRAM's pin edge. The kit's fakeram abstracts put each
+signal pin 24 nm deep on the macro's edge, and their own M4 supply stripes
+start 48 nm in, so where a pin's track meets a stripe the two stand 24 nm
+apart against 40. The kit has no layout for these macros, and the merged
+GDS carries their LEF shapes; the top's own wires keep the rule. The row
+stands in ``signoff/pending``.
+
+The drop was worst in the west column of tiles, whose nearest ``VDD`` M9
+strap east of them stood 17 um beyond their edge, with M7 straps 32.4 um
+between M8 feeds. M8 and M9 carry no signal, so their pitch was halved to
+16.2 um (``top_route_08``). The same solve, re-run by hand on the new layout
+with the power of ``top_lay_01`` and the new M9 pins as sources, read 1.25%.
+
+Flat timing, ``flat_02`` to ``flat_05``
+----------------------------------------
+
+``scripts/flat_timing.py`` on the top of ``top_lay_01`` and the tile of
+``signoff_tile_03``, each with its sign-off netlist and SPEF, at SS and FF in
+``func``. ``flat_02`` still read its parasitics with ``read_spef -corner`` and
+showed 92 hold misses at FF, down to -22.7 ps, and -25.7 ps at SS. Its clock
+buffers' loads were their pins' capacitance alone (2.4 fF where sign-off had
+7.8 fF), and a run with the tile's SPEF in place of the top's gave the very
+same figures, so no scene had parasitics. The script now reads each file
+into the set named after its scene and counts the loaded drivers that no
+file annotates (commit ``116f398``). ``flat_05``::
+
+    flat: ss parasitics, 0 loaded drivers unannotated
+    flat: ff parasitics, 0 loaded drivers unannotated
+    flat: ss setup 12.29 tns 0.00 hold 20.46
+    flat: ff setup 166.05 tns 0.00 hold 5.22
+    PASS flat_timing: WNS 12.3 ps, TNS 0.0 ps, worst hold 5.2 ps (ss 12.3/20.5, ff 166.1/5.2; with parasitics)
+
+The removal check at the request synchronizer's clear, the miss of
+``flat_01``, has 73.9 ps of removal slack at FF and 355.5 ps of recovery slack
+at SS. The bad case, a top SPEF that holds only the
+clock's net, fails with 91,485 unannotated drivers (``flat_bad_p2``). Flat
+timing on ``top_route_08`` waits for its own sign-off parasitics.
+
+Top, ``signoff_top_02``
+-----------------------
+
+A whole run with ``--record`` on a frozen copy of ``top_route_08`` (the top
+with the M8 and M9 pitch halved, on the tile of ``tile_route_05``), from a
+clean clone of commit ``2ad8016`` at 8 cores, 2 hours 18 minutes. The
+tile's power came from ``signoff_tile_04``, whose report the ``levels``
+check read::
+
+    PASS  lock, size, structure, design, equiv, bench, rtl, coverage, crossings, placement, gatesim, grid,
+          mutants, power, ir, parasitics, electrical, slack, corners, macros, lvs, exceptions, constrained,
+          clocks, sdc, routing, levels, goals
+    OPEN  drc     rule/M4.S.2: 744 of 'Min. horizontal spacing between M4 : 40nm' at (133.92, 141.13) in mkl_top
+                  and 743 more [open: the row in signoff/pending]
+    PASS  ir      drop/VDD: 1.316 % (at most 2), 9.21 mV at _39835_ (79.029, 490.59)
+                  drop/VSS: 1.2826 % (at most 2), 8.98 mV at g_tile[6].u_tile (30.65, 546.549)
+    PASS  slack   setup/func/SS: 0.032406 ns, col_data[90] to u_col_memory.beat_q[90]$_DFF_P_/D
+                  hold/func/SS: 0.012294 ns; removal/func/SS: 0.16729 ns at u_start_core.u_req_sync.stage1
+    PASS  clocks  slew/func/TT: 29.57 ps (at most 60); port_skew/func/SS/clk: 0.0099714 ns (at most 0.034)
+    PASS  mutants survivors 3 (more_blocks of context 7 inverted) and 91 (the load of u_store.current_tag_q)
+    figures: synth_cells=36906 cell_area_um2=10818 wire_length_um=1.8522e+06 power_mw=448.85
+             period_ns=0.68 setup_slack_ns=0.032406 hold_slack_ns=0.005295
+    SIGNOFF OPEN mkl_top (not signed off): 28 passed; open: drc
+
+The markers were 744 here and 676 in ``top_lay_01`` because the deck runs on
+a sample of the die's windows. All lie on the SRAMs' pin edges, as above.
+``record`` wrote the top's figures and compared none; the next whole run
+compares them. The two mutants' survivors are the ones that change no port
+under any input (see ``mutants_top_01``).
+
+Flat timing and own checks on the final data
+--------------------------------------------
+
+``flat_06``: the top of ``signoff_top_02`` and the tile of
+``signoff_tile_04``, each with its sign-off netlist and SPEF::
+
+    flat: ss parasitics, 0 loaded drivers unannotated
+    flat: ff parasitics, 0 loaded drivers unannotated
+    flat: ss setup 12.29 tns 0.00 hold 12.29
+    flat: ff setup 159.09 tns 0.00 hold 5.30
+    PASS flat_timing: WNS 12.3 ps, TNS 0.0 ps, worst hold 5.3 ps (ss 12.3/12.3, ff 159.1/5.3; with parasitics)
+
+The worst flat setup end lies inside a tile (``s_q`` to the inverse), 5.4 ps
+better than the tile's own worst, a port path; flat hold at FF (5.3 ps) is
+3.2 ps better than the tile's own.
+
+``make check-drop-split``: ``PASS check_drop_split: 0.353% + 1.316% = 1.669%
+of the supply`` (limit 2.5%). ``make check-xprop check-slvt check-scan-shift
+check-slices`` with ``CHECK_STAGE=final`` on the same layouts: all pass
+(SLVT 18.9% and 22.0%; 8 tile chains and 48 top chains shifted, 12,521 scan
+flops at the top, once the chain tracer took clock inverters, commit
+``2ebad9b``; slices 1.50 um worst).
+
+``make check-clock CLOCK_STAGE=final CLOCK_PARASITICS=signoff`` fails at the
+top, and stays a listed miss::
+
+    SS clk: 12487 sinks, mean insertion 403.6 ps, 393.6 to 443.9 ps, skew 50.3 ps
+      fakeram_256x128: 8, mean 435.9 ps; fakeram_256x64: 4, mean 437.7 ps
+      mkl_tile: 12, mean 398.9 ps; registers: 12463, mean 403.6 ps, 393.6 to 413.2 ps
+    FF clk: 12487 sinks, skew 32.1 ps
+    PASS check_clock mkl_tile: skew 6.0 ps, mean insertion up to 97.4 ps (limit 34 ps)
+    FAIL check_clock mkl_top: skew 50.3 ps, mean insertion up to 403.6 ps (limit 34 ps); clk skew at SS
+
+The registers and the tiles span 19.6 ps at SS. The SRAMs' clock pins,
+each on a buffer of its own beside its nearest leaf buffer since
+``top_route_03`` (to keep their slew under sign-off's 60 ps), come 32 ps
+after the registers' mean. Sign-off's clock and slack checks pass with it.
+The next step is to take that buffer's delay out of the SRAMs' branch (a
+smaller buffer from the leaf's own driver, or a leaf of its own built to the
+registers' insertion) and judge it at the clock tree stage.
