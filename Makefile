@@ -37,7 +37,7 @@ EARLY_TOP ?= build/mkl_top/synth/mkl_top.v
 # make signoff rebuilds both levels to GDS and their views, runs the sign-off command on each, one at
 # a time, and then our own checks on the final data.
 signoff: signoff-top
-	$(MAKE) checks CHECK_STAGE=final CLOCK_STAGE=final
+	$(MAKE) -k checks flat-timing-parasitics-bad CHECK_STAGE=final CLOCK_STAGE=final CLOCK_PARASITICS=signoff
 
 signoff-tile:
 	$(MAKE) mkl_tile-finish mkl_tile-views

@@ -120,7 +120,11 @@ to hold. ``signoff_tile_04`` (commit ``148dec2``, the row dropped and
     figures: synth_cells=20011 cell_area_um2=3296.1 power_mw=22.228 setup_slack_ns=0.006876 hold_slack_ns=0.002095
     SIGNOFF PASS mkl_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-The tile is signed off at this layout (``runs/tile_route_05.rst``).
+The tile is signed off at this layout (``runs/tile_route_05.rst``):
+
+.. image:: ../doc/img/mkl_tile.png
+   :width: 120px
+   :alt: the routed tile of tile_route_05
 
 Top layout checks, ``top_lay_01``
 ---------------------------------
@@ -196,6 +200,10 @@ check read::
     figures: synth_cells=36906 cell_area_um2=10818 wire_length_um=1.8522e+06 power_mw=448.85
              period_ns=0.68 setup_slack_ns=0.032406 hold_slack_ns=0.005295
     SIGNOFF OPEN mkl_top (not signed off): 28 passed; open: drc
+
+.. image:: ../doc/img/mkl_top.png
+   :width: 100px
+   :alt: the routed top of top_route_08
 
 The markers were 744 here and 676 in ``top_lay_01`` because the deck runs on
 a sample of the die's windows. All lie on the SRAMs' pin edges, as above.
