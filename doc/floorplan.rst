@@ -12,7 +12,8 @@ synthesis and from the ring's timing. The settings that build them are in
 
 .. figure:: img/mkl_top_place.png
 
-   The placed top with its cell density shaded. The tiles fill the two
+   The placed top of ``top_route_08`` (commit ``484cd71``) with its cell
+   density shaded. The tiles fill the two
    columns, the spine runs between them, and the SRAM pairs sit in the
    south band.
 
