@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at RTL freeze: a 2:1 tile at 62% utilization (51.30 x 102.60 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5264

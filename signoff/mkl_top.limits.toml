@@ -57,3 +57,8 @@ output_ns = [0.0, 1.25]
 [[goal]]
 figure = "bench_cycles_per_permutation"
 max = 16.0
+
+# Outline at RTL freeze: two columns of six tiles beside the spine, above the south band (204.60 x 826.20 um)
+[[goal]]
+figure = "die_area_um2"
+max = 169050
