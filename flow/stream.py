@@ -12,7 +12,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech", required=True, help="KLayout technology file with the LEF/DEF layer map")
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and blocks")
 parser.add_argument("--gds", nargs="+", required=True, help="cell libraries, then hardened blocks")
-parser.add_argument("--allow-empty", nargs="*", default=[], help="cells that may stay without GDS, as patterns")
+parser.add_argument("--allow-empty", nargs="*", default=[],
+                    help="cells without GDS, as patterns: written as empty cells, since their layout replaces them later")
 parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks, as patterns, placed again from the DEF")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -73,11 +74,17 @@ for path in args.lef:
 
 missing = []
 replaced = 0
+emptied = 0
 names = [cell.name for cell in layout.each_cell() if cell.name in masters]
 for name in names:
     source, source_cell = find_source(name)
     if source is None:
-        if not any(fnmatch.fnmatch(name, pattern) for pattern in args.allow_empty):
+        if any(fnmatch.fnmatch(name, pattern) for pattern in args.allow_empty):
+            # A macro with an abstract only (the kit's SRAMs) must not carry its LEF shapes as drawn metal:
+            # the reader made them from the LEF, and the memory's own layout takes the empty cell's place.
+            layout.cell(name).clear()
+            emptied += 1
+        else:
             missing.append(name)
         continue
     fill(layout.cell(name), source, source_cell)
@@ -124,5 +131,8 @@ for master in blocks:
         place = db.DTrans(rotation, mirror, x + shift_x, y + shift_y)
         top.insert(db.DCellInstArray(cell.cell_index(), place))
 print(f"stream: {len(placements)} blocks placed from the DEF")
-layout.write(args.out)
-print(f"stream: {replaced} cells from GDS, {layout.cells()} cells in {args.out}")
+# No time stamps, so that the same layout streams to the same bytes and sign-off knows it again.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
+print(f"stream: {replaced} cells from GDS, {emptied} left empty, {layout.cells()} cells in {args.out}")
