@@ -129,3 +129,26 @@ flat_bad_parasitics_args = $(subst build/signoff/mkl_top/parasitics/SS.spef,test
 flat-timing-parasitics-bad:
 	$(call expect_failure,flat_timing,python3 scripts/flat_timing.py $(flat_bad_parasitics_args) \
 	  --work $(CHECKS_DIR)/flat_timing_parasitics_bad,without parasitics)
+
+# The worst endpoints of each level in func, setup at SS and hold at FF, on sign-off's netlist and parasitics
+# (SIGNOFF_DIR: a whole run's or a partial run's folder for each level). A report to read after each change:
+# it judges nothing.
+SIGNOFF_DIR ?= build/signoff
+STA ?= sta
+WORST_COUNT ?= 20
+worst_macros_ss = build/mkl_tile/views/mkl_tile_ss.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+worst_macros_ff = build/mkl_tile/views/mkl_tile_ff.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(CHECKS_DIR)/worst
+	@status=0; for LEVEL in $(CHECK_LEVELS); do \
+	  if [ $$LEVEL = mkl_top ]; then ss="$(worst_macros_ss)"; ff="$(worst_macros_ff)"; else ss=; ff=; fi; \
+	  NETLIST=$(SIGNOFF_DIR)/$$LEVEL/layout/final.v TOP=$$LEVEL SDC=constraints/$$LEVEL.sdc \
+	  MACRO_LIBS_SS="$$ss" MACRO_LIBS_FF="$$ff" \
+	  SPEF_SS=$(SIGNOFF_DIR)/$$LEVEL/parasitics/SS.spef SPEF_FF=$(SIGNOFF_DIR)/$$LEVEL/parasitics/FF.spef \
+	  COUNT=$(WORST_COUNT) $(STA) -no_splash -exit scripts/worst_paths.tcl > $(CHECKS_DIR)/worst/$$LEVEL.log 2>&1 \
+	  && grep -q '^worst: done' $(CHECKS_DIR)/worst/$$LEVEL.log \
+	  && grep '^worst:' $(CHECKS_DIR)/worst/$$LEVEL.log | sed "s/^worst:/$$LEVEL:/" \
+	  || { tail -n 20 $(CHECKS_DIR)/worst/$$LEVEL.log; status=1; }; done; exit $$status
