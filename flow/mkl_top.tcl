@@ -132,7 +132,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 set ram_clock_pin clk
-set ram_clock_buffer BUFx4_ASAP7_75t_SL
+set ram_clock_buffer BUFx12f_ASAP7_75t_SL
 set setup_margin 5
 # SP is SLVT, since both spine segments start or end there.
 set slvt_registers {^u_spine\.sp\[}
