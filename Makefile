@@ -11,6 +11,7 @@ all: synth
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # Synthesis
 synth: synth-tile synth-top
@@ -31,6 +32,9 @@ model:
 # places: then give EARLY_TOP=build/mkl_top/place.def.
 SIGNOFF = signoff run
 SIGNOFF_CORES ?= 4
+# --release for the release bars
+SIGNOFF_FLAGS ?=
+RELEASE_RUN ?= release
 EARLY_TOP ?= build/mkl_top/synth/mkl_top.v
 
 .PHONY: signoff signoff-tile signoff-top early early-tile early-top sources
@@ -41,11 +45,17 @@ signoff: signoff-top
 
 signoff-tile:
 	$(MAKE) mkl_tile-finish mkl_tile-views
-	$(SIGNOFF) signoff/mkl_tile.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) signoff/mkl_tile.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 signoff-top: signoff-tile
 	$(MAKE) mkl_top-finish mkl_top-views
-	$(SIGNOFF) signoff/mkl_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) signoff/mkl_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
+
+# A release: the whole sign-off with the release bars, our own checks, then the hand-off folders.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 
 early: early-tile early-top
 
@@ -94,6 +104,7 @@ ci-layout:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) ci-flow
 	$(MAKE) checks-bad
+	$(MAKE) handoff-sdc-bad
 	$(MAKE) early-tile early-top EARLY_TOP=build/mkl_top/place.def
 	$(MAKE) check-floorplan
 	$(MAKE) equiv-tile EQUIV_TILE=build/mkl_tile/final.v
