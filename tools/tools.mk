@@ -41,17 +41,20 @@ TILE_LIB ?= build/mkl_tile/views/mkl_tile_ss.lib
 build/mkl_tile/synth/inputs.sha256: FORCE
 	$(call content_stamp,$@,$(TILE_RTL) constraints/mkl_tile.sdc $(SYNTH_SCRIPT_INPUTS),$(SYNTH_VERSION))
 
-# The top reads the tile's slow view once the layout flow has written it, and keeps the tile a black box
-# before. Once the view exists, make brings it up to date ahead of the top's synthesis.
-build/mkl_top/synth/inputs.sha256: FORCE $(wildcard $(TILE_LIB))
-	$(call content_stamp,$@,$(TOP_RTL) constraints/mkl_top.sdc $(SYNTH_SCRIPT_INPUTS) $(wildcard $(TILE_LIB)),$(SYNTH_VERSION))
+# The top reads the tile's slow view, which make builds first, so that one make from a clean checkout
+# gives the same top as a tile run and a top run in turn. TILE_BLACKBOX=1 keeps the tile a black box, for
+# a first top before the tile has a layout.
+TILE_BLACKBOX ?=
+top_tile_view = $(if $(TILE_BLACKBOX),,$(TILE_LIB))
+build/mkl_top/synth/inputs.sha256: FORCE $(top_tile_view)
+	$(call content_stamp,$@,$(TOP_RTL) constraints/mkl_top.sdc $(SYNTH_SCRIPT_INPUTS) $(top_tile_view),$(SYNTH_VERSION))
 
 build/mkl_tile/synth/mkl_tile.v: build/mkl_tile/synth/inputs.sha256
 	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) mkl_tile $(@D) $(TILE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 build/mkl_top/synth/mkl_top.v: build/mkl_top/synth/inputs.sha256
-	SYNTH_THREADS=$(SYNTH_THREADS) TILE_LIB=$(TILE_LIB) $(SYNTH) mkl_top $(@D) $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	SYNTH_THREADS=$(SYNTH_THREADS) TILE_LIB=$(top_tile_view) $(SYNTH) mkl_top $(@D) $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # Equivalence of a netlist with the RTL
