@@ -94,8 +94,11 @@ ci:
 ci-sources-tile:
 	$(SIGNOFF) signoff/mkl_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mkl_tile -j $(SIGNOFF_CORES)
 
+# The top's bench, coverage and mutants are CI's longest part (36 minutes at 4 cores), and the layout part is
+# done after about 9, so the top gets more cores.
+CI_TOP_CORES ?= 8
 ci-sources-top:
-	$(SIGNOFF) signoff/mkl_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mkl_top -j $(SIGNOFF_CORES)
+	$(SIGNOFF) signoff/mkl_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/mkl_top -j $(CI_TOP_CORES)
 
 ci-layout:
 	python3 -m pytest -q model
