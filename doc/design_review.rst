@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part
 in it and got only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second review
-of the plan added cases C1 to C5, and D1 onwards are faults found while the
-specification was written. The table keeps the result. Bench runs are named
+of the plan added cases C1 to C5, D1 onwards are faults found while the
+specification was written, and H1 and H2 were found while the hand-off was
+built. The table keeps the result. Bench runs are named
 by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
 
 .. list-table::
@@ -176,3 +177,26 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
      - The post-reset window refuses only START. Configuration writes are
        refused only while the handshake is active.
      - bench ``fabric_reset``
+   * - H1
+     - The block's SDC takes the port budgets' reference from a helper of
+       the sign-off command (``at_mean_arrival``), which the accelerator's
+       owner does not have, so the constraints can't be read there.
+     - serious
+     - ``make handoff`` writes each mode's constraints as plain SDC from
+       the routed layout, with the reference register pin written out,
+       and ``scripts/handoff_sdc.py`` fails if the file names the helper
+       or times the level otherwise than the project's SDC.
+     - run ``handoff_01`` (both levels, both modes pass), and the bad case
+       ``make handoff-sdc-bad`` in CI
+   * - H2
+     - Sign-off times the top with the tile's view and never holds a view
+       to its layout, and the top's model leaves out exceptions with
+       ``-through`` or ``-to``, so a view can be wrong with every check
+       passing.
+     - serious
+     - ``make check-views`` compares each level's view with its own timing
+       on sign-off's parasitics for a sample of every interface's ports.
+       It fails at both levels, by up to 3 ps at the tile and up to 22.6 ps
+       at the top, and each difference is listed with its cause and the way
+       it errs in the integration notes (Timing views against the layout).
+     - run ``views_01``, and the bad case ``make check-views-bad``

@@ -12,64 +12,80 @@ at the ports and registers is given in :doc:`interface`.
 Hand-off views
 --------------
 
-Each level is built in stages, and every stage writes under
-``build/<level>/`` (``build/mkl_tile`` or ``build/mkl_top``). The views and
-the make targets that write them are these:
+``make handoff`` writes one folder a level, ``build/handoff/mkl_top`` and
+``build/handoff/mkl_tile``, from the final layouts, their views and the
+parasitics of the last whole sign-off run (``build/signoff``). Each folder
+holds these files, named after its level:
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 22 44
+   :widths: 30 70
 
-   * - view
-     - level
-     - make target
-     - file
-   * - synthesized netlist
-     - both
-     - ``synth-tile``, ``synth-top``
-     - ``build/mkl_tile/synth/mkl_tile.v``, ``build/mkl_top/synth/mkl_top.v``
-   * - placed netlist and DEF, with the scan chains stitched
-     - both
-     - ``place-tile``, ``place-top``
-     - ``build/<level>/place.v``, ``build/<level>/place.def``
-   * - LEF abstract
-     - both
-     - ``mkl_tile-views``, ``mkl_top-views`` (``views`` for both)
-     - ``build/<level>/views/<level>.lef``
-   * - Liberty at SS, TT and FF
-     - both
-     - ``mkl_tile-views``, ``mkl_top-views``
-     - ``build/<level>/views/<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
-   * - SDC
-     - both
-     - none, kept as sources
-     - ``constraints/mkl_tile.sdc``, ``constraints/mkl_top.sdc``
-   * - routed netlist, DEF and GDS
-     - both
-     - ``mkl_tile-finish``, ``mkl_top-finish``
-     - ``build/<level>/final.v``, ``final.def``, ``final.gds``
-   * - SPEF at SS, TT and FF
-     - both
-     - ``signoff-tile``, ``signoff-top`` (the sign-off command extracts)
-     - ``build/signoff/<level>/parasitics/SS.spef`` and so on
+   * - file
+     - contents
+   * - ``LEVEL.gds``, ``LEVEL.def``
+     - the routed layout; the SRAMs are empty cells in the GDS (see SRAM
+       timing and layout)
+   * - ``LEVEL.lef``
+     - the abstract: outline, pins, and obstructions over M1 to M9
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the timing model at SS, TT and FF
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - the routed netlist without and with supply ports
+   * - ``LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - sign-off's parasitics at each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as plain SDC, in ps and fF
+   * - ``LEVEL_pins.csv``
+     - every signal pin by edge and position (edge, position in um, port,
+       direction, layer)
+   * - ``MANIFEST``
+     - the commit, the run, the sign-off verdict, and each file's size and
+       SHA-256
 
-``place-tile`` and ``place-top`` are the Makefile's short names for the
-layout targets ``mkl_tile-place`` and ``mkl_top-place`` of
-``flow/flow.mk``, and ``floorplan-tile`` and ``floorplan-top`` stop one stage
-earlier. Each level's views are written from its routed database (the
-stage that ``VIEW_STAGE_<level>`` names, ``final`` for both), one corner in
-each session, since with several corners loaded the fast view got the slow
-corner's clock-to-output, and without the constraints' driving cells, which
-the timing model would count into every arc. The top's timing views leave
-out the path exceptions that name ``-through`` or ``-to`` points, as the
-layout tool warns, so they may be tighter than the block.
+Each view is written from the routed database, one corner in each session,
+since with several corners loaded the fast view got the slow corner's
+clock-to-output, and without the constraints' driving cells, which the
+timing model would count into every arc. The timing views leave out the
+path exceptions that name ``-through`` or ``-to`` points, as the layout tool
+warns. How far the views lie from the block's own timing on its parasitics
+is given under Timing views against the layout.
 
-The SDC files hold both modes, ``func`` and ``shift``, chosen by
-``SIGNOFF_MODE`` (a Tcl variable or an environment variable, ``func`` when
-neither is set). They count the port budgets from the mean clock arrival at
-the block's registers through ``at_mean_arrival``, which they take from the
-sign-off command's SDC helper (``/opt/signoff/sdc.tcl``), so they can only be
-read where that helper is installed.
+The project's SDC files hold both modes, chosen by ``SIGNOFF_MODE``, and
+count the port budgets from the mean clock arrival at the block's registers
+through a helper of the sign-off command. The hand-off SDC gives the same
+budgets in plain commands: each ``set_input_delay`` and ``set_output_delay``
+names the register clock pin nearest the mean arrival at both SS and FF in
+``-reference_pin``. ``scripts/handoff_sdc.py`` writes it and fails if the
+file still names the helper or if the level, timed with it alone, differs
+from the project's SDC by more than 0.01 ps.
+
+Outline and keep-outs
+---------------------
+
+The block is a rectangle of 204.60 x 826.20 um with its origin at the
+south-west corner, meant to be placed unrotated (``N``) so that its south
+edge abuts the commit unit. It uses every metal from M1 to M9: signals route
+on M1 to M7, and M8 and M9 carry its supply straps. Its LEF obstructs M1 to
+M9 over the whole outline, so nothing of the accelerator routes across it,
+and the accelerator reaches it only at its pins. Its standard-cell rows end
+1.08 um inside the outline, and the block assumes no halo of its own, so the
+accelerator's floorplan sets the spacing to its neighbours. The pins are on
+three edges and none is on the north edge:
+
+=======  ==========================================  ==========  ============
+edge     ports                                       layers      span (um)
+=======  ==========================================  ==========  ============
+south    the column and digest streams               M5, M7      10 to 195
+west     clocks, resets, AHB, and the scan ports of  M4, M6      20 to 820
+         the even tiles
+east     the top's scan ports and ``scan_en``, and   M4, M6      20 to 820
+         the scan ports of the odd tiles
+=======  ==========================================  ==========  ============
+
+The accelerator carries four builders, one a commit lane, so it places four
+copies of the block. Each copy has its own clock, reset, AHB and scan pins,
+and shares nothing with the others inside the block.
 
 Pins
 ----
@@ -131,7 +147,22 @@ The block builds its own clock trees from its ``clk`` and ``fclk`` pins, and
 the tile clocks are gated inside it. Because the port budgets count from the
 mean clock arrival at the block's registers, the accelerator's clock at the
 commit unit must be aligned with that arrival rather than with the clock pin.
-The insertion delay is not known until the block has a clock tree.
+The mean arrival at the registers, from each clock pin, in ``signoff_top_03``:
+
+=======  ========  ========  ========
+clock    SS        TT        FF
+=======  ========  ========  ========
+clk      403 ps    312 ps    264 ps
+fclk     79.6 ps   60.9 ps   51.3 ps
+=======  ========  ========  ========
+
+The timing views carry the same latency as the insertion of their clock
+pins (``min_clock_tree_path`` and ``max_clock_tree_path``, 349 to 420 ps for
+``clk`` at SS over the tables' input slews), so a tree builder that reads
+them balances the four copies' ``clk`` pins against the commit unit's
+registers with the right offset. Inside the block, the registers' ``clk``
+arrivals span 32.5 ps at SS and the tiles' clock pins come 8 ps before
+their mean (``make check-clock``).
 
 =========  ======  ============  ============================  ================
 reset      active  assertion     deassertion                   minimum low
@@ -222,7 +253,7 @@ test enable.
 scan bits   chains                               clock   flops a chain
 ==========  ===================================  ======  =============
 0 to 95     tile t, chain c at bit 8t+c          clk     211 or 212
-96 to 142   the top's ``clk`` chains             clk     about 250
+96 to 142   the top's ``clk`` chains             clk     265 or 266
 143         the top's ``fclk`` chain             fclk    64
 ==========  ===================================  ======  =============
 
@@ -231,6 +262,12 @@ output, so each chain inverts its data at every flop, and the top's chains
 shift their falling-edge flops first. The 10 synchronizer flops with an
 asynchronous reset are not in any chain. The top's chain count follows its
 first synthesis (see :doc:`floorplan`).
+
+A test loads all 144 chains at once: with ``scan_en`` at 1, it shifts 266
+``clk`` cycles (64 ``fclk`` cycles for bit 143) of data in at ``scan_in`` and
+out at ``scan_out``, lowers ``scan_en`` for one capture cycle, and shifts
+again. ``make check-scan-shift`` shifts a pattern through every
+chain of both routed netlists.
 
 Power
 -----
@@ -241,6 +278,11 @@ each net, with the ``VSS`` straps centred at 5.08 + 16.20 k um and the
 ``VDD`` straps 3.20 um east of them (k = 0 to 12). M8 straps of the same width
 and pitch run east to west beneath them.
 
+At the sustained workload of the bench (a full ring, at TT, the sign-off
+command's power corner) the block takes 448.9 mW, of which its twelve
+tiles and twelve SRAMs take 367.8 mW, its clock tree 11.3 mW and leakage
+1.8 mW (``signoff_top_03``), so four copies take about 1.8 W.
+
 The block's static drop budget is 2.5% per rail, 2.0% in the top's grid and
 0.5% in each tile's. The top's share is counted from the accelerator's bumps,
 which must land on the M9 straps, down to the tiles' M6 pins. Any drop in
@@ -248,8 +290,8 @@ the accelerator's supply before the bumps comes on top of the 2.5%. The
 analysis counts 5 mW for each ``fakeram_256x128`` and 3 mW for each
 ``fakeram_256x64``.
 
-SRAM timing
------------
+SRAM timing and layout
+----------------------
 
 The SRAMs have a single Liberty view, at typical conditions. The constraints
 derate their delays by 10% either way and grow their setup and hold checks by
@@ -257,6 +299,72 @@ derate their delays by 10% either way and grow their setup and hold checks by
 the late derate makes 240 ps, and every SRAM output is registered before any
 logic. All timing on SRAM paths, at SS and at FF, and the SRAMs' share of the
 power are estimates.
+
+The kit ships no layout for these SRAMs, so the block's GDS carries each as
+an empty cell named after its master (``fakeram_256x128``,
+``fakeram_256x64``), placed as in the DEF. The memories' own layout is to be
+merged into those cells at the chip, and checked there with the block's
+wiring, which reaches each SRAM only on its pins. The block's sign-off takes
+them as black boxes drawn as their LEF pins. The GDS holds no time stamps,
+so one layout always streams to the same bytes.
+
+Timing views against the layout
+-------------------------------
+
+Sign-off times the top with the tile's view and does not hold a view to its
+layout, so ``make check-views`` does. For a sample of each interface's ports
+it times the level twice at SS and at FF, once from its view and once from
+its netlist with sign-off's parasitics, under the same constraints (input
+delays and output delays of 0, a 20 ps transition at every input, 4 fF on
+every output, the SDC's derates). It flags a difference over 0.5 ps or 1% of
+the layout's figure, whichever is larger. Run ``views_01`` (commit
+``ce27396``, on ``signoff_tile_05`` and the parasitics of ``signoff_top_03``)
+flagged 22 differences at the tile and 62 at the top, so the check fails,
+and the views are to be used with these margins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - ports
+     - difference, view minus layout
+     - cause, and which way the view errs
+   * - tile outputs (``sbox_out``, ``digest_out``)
+     - +1.0 to +3.0 ps on both the latest and the earliest arrival
+     - The view's output pins carry their own wire's capacitance (0.56 to
+       1.18 fF), which its tables already hold, so the timer counts it
+       twice. Pessimistic for setup at the receiver, optimistic for its
+       hold. With those capacitances at 0 all figures agree within 1.02 ps.
+   * - tile inputs at SS (``bcast_in``, ``absorb_in``)
+     - setup 0.59 to 0.68 ps short, hold about 0.6 ps long
+     - The layout tool's own extraction, from which the view is written,
+       makes these short input paths slightly faster than sign-off's.
+       Optimistic for setup by under 1 ps.
+   * - top ``clk`` inputs (columns, ``dig_ready``)
+     - setup 2.4 to 14.1 ps long, hold 1.6 to 12.4 ps short
+     - The top's clock tree is 6.3 to 10.4 ps slower on sign-off's
+       parasitics than in the layout tool's extraction (its latency spans
+       264 to 424 ps at SS, against 254 to 418 ps). Pessimistic for setup,
+       optimistic for hold.
+   * - top ``clk`` outputs (``col_ready``, digests)
+     - latest arrival up to 12.2 ps early, earliest up to 22.6 ps early
+     - The same clock tree difference, and extraction of the long spine
+       wires. Optimistic for setup at the receiver, pessimistic for its
+       hold.
+   * - top AHB inputs (``fclk``)
+     - setup 1.8 to 11.3 ps long, hold 0.6 to 3.2 ps short
+     - The ``fclk`` tree agrees within 1.2 ps, so this is the data paths'
+       extraction. Pessimistic for setup, optimistic for hold.
+   * - top AHB outputs
+     - within 0.92 ps at FF, up to +1.7 ps at SS
+     - The output pin capacitance, as at the tile.
+
+So the accelerator should keep 13 ps of hold margin on the block's ``clk``
+inputs and 13 ps of setup margin on its ``clk`` outputs beyond what the
+views show, or time the block from its netlist and SPEF. The sample leaves
+out ``frst_n``, ``rst_n`` and the scan ports, so the exceptions that the top's
+model drops (those with ``-through`` or ``-to``) are not exercised, and TT
+was not compared.
 
 Registers
 ---------
@@ -267,17 +375,17 @@ its responses and the start handshake are given in :doc:`interface`.
 Open items
 ----------
 
-The figures below are those of the run records (``runs/signoff_runs.rst``).
-The tile is signed off; the top is not.
+The figures below are those of the run records (``runs/signoff_runs.rst``,
+``runs/handoff_01.rst``). Both levels are signed off, and release 1.0 has
+not been made.
 
-* The top's DRC shows M4.S.2 markers (744 in ``signoff_top_02``) on every
-  SRAM's pin edge, between the kit's fakeram signal pins and the same
-  abstracts' own M4 supply stripes 24 nm from them. The kit has no layout
-  for these macros, so the GDS carries their LEF shapes; a real SRAM's
-  layout, merged at the chip, replaces them and must be checked there.
-* The project's clock check reads a spread of all the top's ``clk`` sinks
-  over its 34 ps limit: the SRAMs' clock pins come late and the tiles' early
-  against the registers' mean. Sign-off's clock checks and the timing at
-  both levels and flat pass.
+* The project's clock check reads a spread of 35.3 ps over all the top's
+  ``clk`` sinks at SS against its 34 ps. 28 absorb and mid-spine registers
+  hang on a branch that arrives up to 21 ps after the registers' mean.
+  Sign-off's clock and port-skew checks pass, and flat timing over the top
+  and its tiles has +12.3 ps of setup and +6.7 ps of hold.
+* The timing views differ from the block's own timing as given under
+  Timing views against the layout, and ``make check-views`` fails.
 * Every figure that rests on the SRAMs' typical-only view is an estimate,
-  and so are the SRAMs' share of the power and drop.
+  and so are the SRAMs' share of the power and drop. The SRAMs' layout is
+  not in the GDS.

@@ -251,3 +251,107 @@ after the registers' mean. Sign-off's clock and slack checks pass with it.
 The next step is to take that buffer's delay out of the SRAMs' branch (a
 smaller buffer from the leaf's own driver, or a leaf of its own built to the
 registers' insertion) and judge it at the clock tree stage.
+
+Third round: SRAM streams, the SRAMs' clock branch and both levels again
+-----------------------------------------------------------------------
+
+The flow changes of this round are in ``runs/top_route_09.rst``.
+
+``tile_decks_01``: ``--only drc,lvs`` on the tile of ``tile_route_05``,
+streamed again without time stamps (commit ``f9e8234``), on a frozen copy
+at 4 cores: both pass, the deck on 36 of the die's 66 windows.
+
+``top_decks_01``: ``--only drc,lvs`` on ``top_route_09``'s top as streamed with
+the SRAMs as empty cells, on a frozen copy at 4 cores, 45 minutes::
+
+    PASS  lvs     7 of 7 items passed
+                  note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
+    FAIL  drc     fail pending/rule/M4.S.2: nothing fails under the pending row mkl_top:drc:rule/M4.S.2: remove the row
+                  note: the deck ran on 349 of the die's 1743 windows; --seed draws others
+                  note: 235000 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The row was dropped (commit ``71870db``). The deck's own reports
+(``drc/window*.lyrdb``) still hold 409 M4.S.2 markers, which sign-off does
+not count because each lies inside the box of its SRAM's pins. They were
+read with a script of this round's (not committed; KLayout on the frozen
+GDS, DEF and reports): each is the 24 nm gap between a signal pin of a
+fakeram abstract and the same abstract's M4 supply stripe on that pin's
+track; in each, the top's M4 wire that reaches the pin ends flush with the
+pin's inner edge. Every top M4 shape inside an SRAM outline lies on one of
+that SRAM's own pins (0.000 um2 off them, 16.7 um2 on the supply stripes,
+which are the macro grid's via pads). The top's wiring adds no edge nearer
+to the abstract than its own pin; left as it is.
+
+``top_timing_01``: ``--only parasitics,slack,clocks,electrical`` on
+``top_route_09`` at 4 cores, all four pass: setup +31.0 ps, hold +5.3 ps at
+FF (13.97 at SS), clock skew 21.1 ps, port skew 10.8 ps, clock slew
+29.4 ps. Its parasitics served the clock check (PASS, 21.5 ps at SS) and
+``make worst-paths`` in ``runs/top_route_09.rst``.
+
+Tile, ``signoff_tile_05``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run on the tile of ``tile_route_05`` with its GDS streamed without
+time stamps, from a clean clone of commit ``f9e8234`` at 6 cores, 35
+minutes::
+
+    PASS  lock, placement, size, design, structure, equiv, parasitics, slack, electrical, corners,
+          grid, lvs, crossings, exceptions, clocks, constrained, sdc, rtl, routing, power, ir,
+          coverage, bench, gatesim, drc, mutants, goals, record
+    figures: die_area_um2=5263.4 cell_area_um2=3296.1 power_mw=22.228 setup_slack_ns=0.006876
+             hold_slack_ns=0.002095
+    SIGNOFF PASS mkl_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The outline goal (5264 um2) and the record (17 figures within 2% of
+``runs/signoff.csv``) pass. ``make worst-paths`` on its parasitics::
+
+    mkl_tile: max at ss, 20 paths (ps): slack, launch arrival, data delay, delay cells, cells, start -> end
+    mkl_tile:      6.9    665.6     57.6   2   3  bcast_in[21] -> p_in_q[21]$_DFF_P_/D
+    mkl_tile:      7.2    665.6     56.6   2   3  bcast_in[26] -> p_in_q[26]$_DFF_P_/D
+    ...   (eighteen more bcast_in and absorb_in ports into their input registers, 7.4 to 10.8 ps)
+    mkl_tile: min at ff, 20 paths (ps): ...
+    mkl_tile:      2.1     72.1     13.4   1   2  bcast_in[588] -> p_in_q[588]$_DFF_P_/D
+    mkl_tile:      2.2     72.1     13.5   1   2  bcast_in[591] -> p_in_q[591]$_DFF_P_/D
+    ...   (bcast_in and absorb_in ports, 3.4 to 6.8 ps, and three shift paths at 6.7 to 6.8 ps)
+
+Both tile margins are set by the same paths: a ring input straight into its
+input register, timed by the port budget of the specification at both
+ends. Its data path is one or two delay cells, which take about four times
+as long at SS as at FF, so a picosecond more of hold at FF costs about four
+of setup at SS. Neither margin is set by the tile's logic: its worst
+logic path (``s_q`` to the inverse) had 12.3 ps in flat timing
+(``flat_06``).
+
+Top, ``signoff_top_03``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole run, without ``--record``, on a frozen copy of ``top_route_10`` (the
+SRAM clock buffers at BUFx12f and the top's hold margin at 10 ps, on the
+tile of ``tile_route_05``), from a clean clone of commit ``71870db`` at 8
+cores, 1 hour 53 minutes. The ``levels`` check read ``signoff_tile_05``::
+
+    PASS  lock, size, structure, design, equiv, bench, rtl, crossings, coverage, placement, grid,
+          gatesim, mutants, lvs, drc, power, electrical, parasitics, slack, corners, ir, exceptions,
+          clocks, constrained, sdc, macros, routing, levels, goals, record
+    PASS  drc     3 of 3 items passed
+                  note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
+                  note: the deck ran on 349 of the die's 1743 windows; --seed draws others
+    PASS  slack   setup/func/SS: 0.03806 ns, u_col_memory.u_writer.taken_q[0]$_SDFF_PP1_/QN to
+                  u_col_memory.u_writer.option_q[1][0]$_SDFF_PP0_/D
+                  hold/func/FF: 0.007508 ns, u_dig_fifo.ring_head_q[8]$_SDFFE_PP0P_/QN to u_dig_fifo.ring_q[1][12]$_DFFE_PP_/SI
+    PASS  ir      drop/VDD: 1.3294 % (at most 2), 9.31 mV at clkbuf_9_20__f_clk (175.662, 56.43)
+                  drop/VSS: 1.2826 % (at most 2), 8.98 mV at g_tile[6].u_tile (30.65, 546.549)
+    PASS  clocks  slew/func/TT: 29.653 ps (at most 60); port_skew/func/SS/clk: 0.011314 ns (at most 0.034)
+    PASS  record  18 of 18 items passed: setup_slack_ns 0.03806, recorded as 0.032406 (within 0.0136);
+                  hold_slack_ns 0.007508, recorded as 0.005295; power_mw 448.9, recorded as 448.85;
+                  cell_area_um2 10820, recorded as 10818; wire_length_um 1.8529e+06, recorded as 1.8522e+06
+    PASS  goals   die_area_um2: 1.6904e+05 (at most 1.6905e+05)
+    figures: synth_cells=36906 cell_area_um2=10820 power_mw=448.9 setup_slack_ns=0.03806 hold_slack_ns=0.007508
+    SIGNOFF PASS mkl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record compared every figure with ``runs/signoff.csv`` as
+``signoff_top_02`` wrote it and found each within 2%, so the file is kept
+as it is. No setup, hold, slew or capacitance miss came with the new SRAM
+clock branch or the SRAM streams (electrical 13 of 13, clocks 16 of 16).
+The top's hold margin went from +5.3 to +7.5 ps and its setup from +32.4 to
++38.1 ps.
