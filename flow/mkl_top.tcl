@@ -143,11 +143,11 @@ set slvt_registers {^u_spine\.sp\[}
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
   HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_barred {BUFx* HB*_ASAP7_75t_SL}
-# The top's worst hold ends are scan shift paths (QN to the next SI, no
-# cell between), repaired to the margin and then 0.3 to 1 ps less after
-# detailed routing; at 5 ps sign-off read +5.3 ps. Shift paths have setup
-# to spare, so the margin costs only delay cells.
-set hold_margin 10
+# At 10 ps, sign-off's hold rose from +5.3 to +7.5 ps, but a clock wire
+# that feeds 28 absorb and mid-spine registers routed 6.6 fF longer among
+# the extra delay cells, and the spread of all clock sinks went from 21.5
+# to 35.3 ps against the clock check's 34.
+set hold_margin 5
 
 # ring segments reported after placement: name, start and end
 set ring_segments {
