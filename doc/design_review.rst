@@ -196,7 +196,8 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
      - serious
      - ``make check-views`` compares each level's view with its own timing
        on sign-off's parasitics for a sample of every interface's ports.
-       It fails at both levels, by up to 3 ps at the tile and up to 22.6 ps
+       It fails at both levels, by up to 3 ps at the tile and up to 21 ps
        at the top, and each difference is listed with its cause and the way
        it errs in the integration notes (Timing views against the layout).
-     - run ``views_01``, and the bad case ``make check-views-bad``
+     - runs ``views_01`` and ``views_02``, and the bad case
+       ``make check-views-bad``

@@ -147,21 +147,21 @@ The block builds its own clock trees from its ``clk`` and ``fclk`` pins, and
 the tile clocks are gated inside it. Because the port budgets count from the
 mean clock arrival at the block's registers, the accelerator's clock at the
 commit unit must be aligned with that arrival rather than with the clock pin.
-The mean arrival at the registers, from each clock pin, in ``signoff_top_03``:
+The mean arrival at the registers, from each clock pin, in ``signoff_top_04``:
 
 =======  ========  ========  ========
 clock    SS        TT        FF
 =======  ========  ========  ========
-clk      403 ps    312 ps    264 ps
-fclk     79.6 ps   60.9 ps   51.3 ps
+clk      404 ps    313 ps    265 ps
+fclk     79.3 ps   60.7 ps   51.1 ps
 =======  ========  ========  ========
 
 The timing views carry the same latency as the insertion of their clock
-pins (``min_clock_tree_path`` and ``max_clock_tree_path``, 349 to 420 ps for
+pins (``min_clock_tree_path`` and ``max_clock_tree_path``, 352 to 408 ps for
 ``clk`` at SS over the tables' input slews), so a tree builder that reads
 them balances the four copies' ``clk`` pins against the commit unit's
 registers with the right offset. Inside the block, the registers' ``clk``
-arrivals span 32.5 ps at SS and the tiles' clock pins come 8 ps before
+arrivals span 21.1 ps at SS and the tiles' clock pins come 5.5 ps before
 their mean (``make check-clock``).
 
 =========  ======  ============  ============================  ================
@@ -281,7 +281,7 @@ and pitch run east to west beneath them.
 At the sustained workload of the bench (a full ring, at TT, the sign-off
 command's power corner) the block takes 448.9 mW, of which its twelve
 tiles and twelve SRAMs take 367.8 mW, its clock tree 11.3 mW and leakage
-1.8 mW (``signoff_top_03``), so four copies take about 1.8 W.
+1.8 mW (``signoff_top_04``), so four copies take about 1.8 W.
 
 The block's static drop budget is 2.5% per rail, 2.0% in the top's grid and
 0.5% in each tile's. The top's share is counted from the accelerator's bumps,
@@ -317,10 +317,10 @@ it times the level twice at SS and at FF, once from its view and once from
 its netlist with sign-off's parasitics, under the same constraints (input
 delays and output delays of 0, a 20 ps transition at every input, 4 fF on
 every output, the SDC's derates). It flags a difference over 0.5 ps or 1% of
-the layout's figure, whichever is larger. Run ``views_01`` (commit
-``ce27396``, on ``signoff_tile_05`` and the parasitics of ``signoff_top_03``)
-flagged 22 differences at the tile and 62 at the top, so the check fails,
-and the views are to be used with these margins:
+the layout's figure, whichever is larger. It flagged 22 differences at the
+tile (``views_01``, on ``signoff_tile_05``) and 69 at the top (``views_02``, on
+``signoff_top_04``), so the check fails, and the views are to be used with
+these margins:
 
 .. list-table::
    :header-rows: 1
@@ -341,25 +341,26 @@ and the views are to be used with these margins:
        makes these short input paths slightly faster than sign-off's.
        Optimistic for setup by under 1 ps.
    * - top ``clk`` inputs (columns, ``dig_ready``)
-     - setup 2.4 to 14.1 ps long, hold 1.6 to 12.4 ps short
+     - setup up to 13.5 ps long, hold up to 11.7 ps short
      - The top's clock tree is 6.3 to 10.4 ps slower on sign-off's
-       parasitics than in the layout tool's extraction (its latency spans
-       264 to 424 ps at SS, against 254 to 418 ps). Pessimistic for setup,
+       parasitics than in the layout tool's extraction (measured on
+       ``top_route_10``: its latency spans 264 to 424 ps at SS, against 254
+       to 418 ps). Pessimistic for setup,
        optimistic for hold.
    * - top ``clk`` outputs (``col_ready``, digests)
-     - latest arrival up to 12.2 ps early, earliest up to 22.6 ps early
+     - latest arrival up to 12.6 ps early, earliest up to 21.0 ps early
      - The same clock tree difference, and extraction of the long spine
        wires. Optimistic for setup at the receiver, pessimistic for its
        hold.
    * - top AHB inputs (``fclk``)
-     - setup 1.8 to 11.3 ps long, hold 0.6 to 3.2 ps short
+     - setup up to 10.9 ps long, hold up to 3.2 ps short
      - The ``fclk`` tree agrees within 1.2 ps, so this is the data paths'
        extraction. Pessimistic for setup, optimistic for hold.
    * - top AHB outputs
      - within 0.92 ps at FF, up to +1.7 ps at SS
      - The output pin capacitance, as at the tile.
 
-So the accelerator should keep 13 ps of hold margin on the block's ``clk``
+So the accelerator should keep 12 ps of hold margin on the block's ``clk``
 inputs and 13 ps of setup margin on its ``clk`` outputs beyond what the
 views show, or time the block from its netlist and SPEF. The sample leaves
 out ``frst_n``, ``rst_n`` and the scan ports, so the exceptions that the top's
@@ -377,13 +378,13 @@ Open items
 
 The figures below are those of the run records (``runs/signoff_runs.rst``,
 ``runs/handoff_01.rst``). Both levels are signed off, and release 1.0 has
-not been made.
+not been made. The hand-off folders of ``handoff_01`` were made from
+``top_route_10``, which has since given way to ``top_route_11``.
 
-* The project's clock check reads a spread of 35.3 ps over all the top's
-  ``clk`` sinks at SS against its 34 ps. 28 absorb and mid-spine registers
-  hang on a branch that arrives up to 21 ps after the registers' mean.
-  Sign-off's clock and port-skew checks pass, and flat timing over the top
-  and its tiles has +12.3 ps of setup and +6.7 ps of hold.
+* The top's clock tree has one fragile branch. 28 absorb and mid-spine
+  registers hang on five buffers fed over a long wire, and when that wire
+  routed 6.6 fF longer (``top_route_10``) the spread of all ``clk`` sinks
+  rose from 21.5 to 35.3 ps. The delivered layout has 21.5 ps.
 * The timing views differ from the block's own timing as given under
   Timing views against the layout, and ``make check-views`` fails.
 * Every figure that rests on the SRAMs' typical-only view is an estimate,

@@ -483,9 +483,9 @@ of 8 to 24, which gives one permutation every 16 cycles. The plan estimated
 23,000 cells a tile and 30,000 in the top, about 305,000 placed cells in all.
 At that setting synthesis gives 20,011 cells a tile and 36,906 in the top,
 about 277,000 with twelve tiles (as sign-off's size check counts them), and
-the routed levels hold 21,524 and 74,998 cells, about 333,000, once scan,
+the routed levels hold 21,524 and 73,496 cells, about 332,000, once scan,
 the clock trees and timing and hold repair are in (``tile_route_05`` and
-``top_route_10``, without taps and fill). The estimate was made before the
+``top_route_11``, without taps and fill). The estimate was made before the
 first synthesis, and these counts replace it. Of the top's cells, 12,463 are
 registers on ``clk`` and 68 on ``fclk``. Nothing is added to the function or
 left out of it to meet the estimate.

@@ -110,3 +110,17 @@ were tried on the tile and were further off (3 to 7 ps, about what the
 derates make, which the layout tool's views hold), so those views stay. Not compared: TT,
 other slews and loads, rise and fall apart, and the ports that the top's
 dropped ``-through`` and ``-to`` exceptions cover.
+
+``views_02``
+------------
+
+``make check-views`` on the top alone, for ``top_route_11`` against the
+parasitics of ``signoff_top_04`` (commit ``4966692``)::
+
+    FAIL compare_views mkl_top: 69 differences over the tolerance, worst col_data[63] setup at SS: view -115.58 ps, layout -129.05 ps, diff +13.47 ps (+10.4%, pessimistic); 25 ports at SS, FF, 20 ps in, 4 fF out, derates sdc
+
+The largest differences, in ps, view minus layout: ``col_ready`` earliest
+arrival -20.95 at SS (pessimistic), ``dig_level[4]`` latest arrival -12.60
+(optimistic), ``col_data[63]`` setup +13.47 (pessimistic) and hold -11.74
+(optimistic), ``haddr[0]`` setup +10.90 and hold -3.23. They are those of
+``views_01`` within 2 ps, with the same causes.

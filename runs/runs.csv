@@ -31,3 +31,4 @@ top_route_07,mkl_top,final (GDS and views),18.52,0.00,5.64,0,0,11354 um2 cells; 
 top_route_08,mkl_top,final (GDS and views),34.67,0.00,5.49,0,0,11279 um2 cells; 53% with macros; 22.0% SLVT; M8 and M9 pitch halved
 top_route_09,mkl_top,final (GDS),25.37,0.00,5.67,0,0,11145 um2 cells; 53% with macros; 21.3% SLVT; SRAM clock buffers BUFx12f
 top_route_10,mkl_top,final (GDS and views),33.76,0.00,7.53,0,0,11281 um2 cells; 53% with macros; 22.0% SLVT; hold margin 10 ps
+top_route_11,mkl_top,final (GDS and views),25.37,0.00,5.67,0,0,11145 um2 cells; 53% with macros; 21.3% SLVT; hold margin 5 again: repeats top_route_09 byte for byte

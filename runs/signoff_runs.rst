@@ -355,3 +355,51 @@ as it is. No setup, hold, slew or capacitance miss came with the new SRAM
 clock branch or the SRAM streams (electrical 13 of 13, clocks 16 of 16).
 The top's hold margin went from +5.3 to +7.5 ps and its setup from +32.4 to
 +38.1 ps.
+
+Top, ``signoff_top_04``
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock check failed on ``top_route_10`` (35.3 ps, ``runs/top_route_09.rst``,
+class 4), so the top's hold margin went back to 5 ps and the flow repeated
+``top_route_09`` byte for byte (``top_route_11``). A whole run, without
+``--record``, on a frozen copy of it, from a clean clone of commit
+``4966692`` at 10 cores, 1 hour 51 minutes::
+
+    PASS  lock, size, structure, design, equiv, bench, rtl, crossings, coverage, placement, gatesim,
+          mutants, lvs, drc, power, electrical, parasitics, slack, corners, grid, ir, exceptions, clocks,
+          constrained, sdc, macros, routing, levels, goals, record
+    PASS  slack   setup/func/SS: 0.03104 ns (at least 0), u_col_memory.u_writer.taken_q[2]$_SDFF_PP0_/QN to u_col_memory.u_writer.option_q[1][0]$_SDFF_PP0_/D
+                  hold/func/FF: 0.005337 ns (at least 0), u_spine.sp[338]$_DFF_P_/QN to u_spine.sp[352]$_DFF_P_/SI
+    PASS  ir      drop/VDD: 1.345 % (at most 2), 9.41 mV at rebuffer67880 (79.11, 490.59)
+                  drop/VSS: 1.402 % (at most 2), 9.81 mV at rebuffer69014 (78.732, 490.32)
+    PASS  clocks  slew/func/TT: 29.4 ps (at most 60), u_spine.sp[52]$_DFF_P_/CLK; 0 of 12531 pins over
+    PASS  record  pass: setup 0.03104, recorded as 0.032406 (within 0.0136); hold 0.005337, recorded as 0.005295 (within 0.0136);
+                  power 448.92, recorded as 448.85 (within 8.98); wire length 1.8666e+06, recorded as 1.8522e+06 (within 3.7e+04)
+    figures: cell_area_um2=10684 power_mw=448.9 setup_slack_ns=0.03104 hold_slack_ns=0.005337
+    SIGNOFF PASS mkl_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its parasitics equal those of ``top_timing_01`` but for the date line, so
+the worst paths and the clock figures read there hold for this layout.
+
+Own checks on the final data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``tile_route_05`` and ``top_route_11`` with the netlists and parasitics of
+``signoff_tile_05`` and ``signoff_top_04`` (commit ``4966692``)::
+
+    PASS check_xprop mkl_top: 0 of 741 samples with X or Z on col_ready, dig_valid, hreadyout, hresp; tree done
+    PASS check_slvt mkl_tile: SLVT 18.9% of 21524 cells (limit 25%)
+    PASS check_slvt mkl_top: SLVT 21.3% of 73496 cells (limit 25%)
+    PASS check_scan_shift mkl_tile: 8 chains of 211 to 212 flops, 1690 scan flops; 0 wrong, 0 broken, 0 flops off chain
+    PASS check_scan_shift mkl_top: 48 chains of 64 to 266 flops, 12521 scan flops; 0 wrong, 0 broken, 0 flops off chain
+    PASS check_clock mkl_tile: skew 6.0 ps, mean insertion up to 97.4 ps (limit 34 ps)
+    PASS check_clock mkl_top: skew 21.5 ps, mean insertion up to 404.3 ps (limit 34 ps)
+    PASS check_slices mkl_tile: 960 registers, worst 1.50 um from its line (limit 2 um)
+    PASS check_slices mkl_top: 768 registers, worst 1.50 um from its line (limit 2 um)
+    PASS check_drop_split: 0.353% + 1.402% = 1.755% of the supply
+    PASS flat_timing: WNS 12.3 ps, TNS 0.0 ps, worst hold 5.3 ps (ss 12.3/14.0, ff 157.8/5.3; with parasitics)
+
+The last is ``flat_08``; its bad case (a top parasitics file that holds only
+the clock's net) fails with 90,591 loaded drivers unannotated at each corner.
+On ``top_route_10`` (``signoff_top_03``) the same checks had passed but the
+clock check, and flat timing read +12.3 and +6.7 ps (``flat_07``).

@@ -118,3 +118,43 @@ streams to the same bytes (commit ``f9e8234``). Sign-off's DRC then fails on
 nothing but the pending row itself (``top_decks_01``), and the row is gone
 (commit ``71870db``). What the deck still marks on M4.S.2 was read: see
 ``runs/signoff_runs.rst``.
+
+Class 4: the clock spread of ``top_route_10``
+---------------------------------------------
+
+Failing line (``make checks CHECK_STAGE=final CLOCK_STAGE=final
+CLOCK_PARASITICS=signoff`` on ``top_route_10`` with the parasitics of
+``signoff_top_03``)::
+
+    SS clk: 12487 sinks, mean insertion 403.2 ps, 389.1 to 424.4 ps, skew 35.3 ps, 21.3 ps at most from the mean
+      mkl_tile: 12, mean 395.3 ps; registers: 12463, mean 403.2 ps, 391.9 to 424.4 ps
+    FAIL check_clock mkl_top: skew 35.3 ps, mean insertion up to 403.2 ps (limit 34 ps); clk skew at SS
+
+Cause. 28 absorb and mid-spine registers (``u_absorb.rate[477]`` to
+``[509]``, ``u_spine.rate_mid[455]`` to ``[480]``) arrive 15 to 21 ps after the
+registers' mean. They hang on a branch that the tree builder padded with
+five buffers in a row (``clkbuf_7_6_0`` to ``clkbuf_leaf_284``), fed from
+``clkbuf_6_1_0`` about 114 um away. Its cells and places are the same in
+both layouts; the wire from ``clkbuf_6_1_0`` came out 6.6 fF longer in
+``top_route_10`` (28.9 to 35.5 fF), and its delay at SS rose from 41.1 to
+52.5 ps, as the router went round the 477 extra delay cells of the higher
+hold margin. Sign-off's own clock checks count no tile and passed.
+
+The layout tool's own extraction, written out from the final database in a
+scratch session, tracks sign-off's spread closely, so it serves to judge a
+routed top in three minutes:
+
+============== ======================= ==============================
+layout         layout tool's RC        sign-off's parasitics
+============== ======================= ==============================
+top_route_09   19.2 ps                 21.5 ps (``top_timing_01``)
+top_route_10   33.2 ps                 35.3 ps (``signoff_top_03``)
+============== ======================= ==============================
+
+Fix. The hold margin is 5 ps again (commit ``4966692``), and the flow then
+repeats ``top_route_09`` byte for byte (``top_route_11``: the same DEF and
+GDS). The hold margin of the top goes back to +5.3 ps, set by the same scan
+shift paths. The branch itself stays fragile, since its feeding wire is
+long, and the lasting fix belongs in the tree: a tree builder that does not
+pad a branch so far from its driver, or a rebalancing step after detailed
+routing, judged by this three-minute extraction.
