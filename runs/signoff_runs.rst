@@ -253,7 +253,7 @@ smaller buffer from the leaf's own driver, or a leaf of its own built to the
 registers' insertion) and judge it at the clock tree stage.
 
 Third round: SRAM streams, the SRAMs' clock branch and both levels again
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 The flow changes of this round are in ``runs/top_route_09.rst``.
 
