@@ -51,11 +51,13 @@ signoff-top: signoff-tile
 	$(MAKE) mkl_top-finish mkl_top-views
 	$(SIGNOFF) signoff/mkl_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
-# A release: the whole sign-off with the release bars, our own checks, then the hand-off folders.
+# A release: the whole sign-off with the release bars, our own checks, the hand-off folders, and then the
+# hand-off views and the flow's views against the layout (-k: both run, and either failing fails the release).
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
+	$(MAKE) -k check-views check-flow-views
 
 early: early-tile early-top
 
@@ -107,7 +109,7 @@ ci-layout:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) ci-flow
 	$(MAKE) checks-bad
-	$(MAKE) handoff-sdc-bad
+	$(MAKE) handoff-sdc-bad handoff-views-bad
 	$(MAKE) early-tile early-top EARLY_TOP=build/mkl_top/place.def
 	$(MAKE) check-floorplan
 	$(MAKE) equiv-tile EQUIV_TILE=build/mkl_tile/final.v

@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--netlists", type=Path, required=True, help="folder with LEVEL.v and LEVEL.pg.v")
     parser.add_argument("--sdc", type=Path, required=True, help="folder with LEVEL_func.sdc and LEVEL_shift.sdc")
+    parser.add_argument("--views", type=Path, required=True,
+                        help="folder with LEVEL_ss.lib, LEVEL_tt.lib and LEVEL_ff.lib, written on sign-off's parasitics")
     parser.add_argument("--signoff", type=Path, required=True, help="the level's sign-off folder")
     parser.add_argument("--run", required=True, help="name of the hand-off run")
     args = parser.parse_args()
@@ -78,7 +80,7 @@ def main():
         f"{level}.pg.v": args.netlists / f"{level}.pg.v",
     }
     for corner in CORNERS:
-        files[f"{level}_{corner.lower()}.lib"] = views / f"{level}_{corner.lower()}.lib"
+        files[f"{level}_{corner.lower()}.lib"] = args.views / f"{level}_{corner.lower()}.lib"
         files[f"{level}_{corner.lower()}.spef"] = args.signoff / "parasitics" / f"{corner}.spef"
     for mode in MODES:
         files[f"{level}_{mode}.sdc"] = args.sdc / f"{level}_{mode}.sdc"
