@@ -16,7 +16,7 @@ handoff-$(1): build/$(1)/final.def build/$(1)/final.gds build/$(1)/final.odb bui
 	@test -n "$(PNR)" || { echo "handoff: PNR is not set (tools/tools.mk)"; exit 1; }
 	@for corner in SS TT FF; do \
 	  echo "handoff: $(1) timing view at $$$$corner on sign-off's parasitics"; \
-	  $(call flow_environment,$(1)) CORNER=$$$$corner STAGE=final TIMING_VIEWS=1 \
+	  $(call flow_environment,$(1)) HOOK=$(call flow_hook,$(1),handoff_views) CORNER=$$$$corner STAGE=final TIMING_VIEWS=1 \
 	    VIEWS_SPEF=$(HANDOFF_SIGNOFF)/$(1)/parasitics/$$$$corner.spef VIEWS_DIR=$(HANDOFF_DIR)/work/$(1)/views \
 	    $(PNR) flow/views.tcl > $(HANDOFF_DIR)/work/$(1)/views/$$$$corner.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR)/work/$(1)/views/$$$$corner.log; exit 1; }; \

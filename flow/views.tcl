@@ -14,6 +14,7 @@ if {$stage ni {floorplan place}} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(SDC)
+source_hook
 set_wire_parasitics
 if {$spef ne ""} {
   if {!$routed} { error "views: parasitics from $spef need a routed stage, not $stage" }
