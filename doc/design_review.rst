@@ -186,18 +186,21 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
        the routed layout, with the reference register pin written out,
        and ``scripts/handoff_sdc.py`` fails if the file names the helper
        or times the level otherwise than the project's SDC.
-     - run ``handoff_01`` (both levels, both modes pass), and the bad case
-       ``make handoff-sdc-bad`` in CI
+     - runs ``handoff_01`` and ``release_1.0`` (both levels, both modes
+       pass), and the bad case ``make handoff-sdc-bad`` in CI
    * - H2
      - Sign-off times the top with the tile's view and never holds a view
        to its layout, and the top's model leaves out exceptions with
        ``-through`` or ``-to``, so a view can be wrong with every check
        passing.
      - serious
-     - ``make check-views`` compares each level's view with its own timing
-       on sign-off's parasitics for a sample of every interface's ports.
-       It fails at both levels, by up to 3 ps at the tile and up to 21 ps
-       at the top, and each difference is listed with its cause and the way
-       it errs in the integration notes (Timing views against the layout).
-     - runs ``views_01`` and ``views_02``, and the bad case
-       ``make check-views-bad``
+     - ``make handoff`` writes the hand-off views on sign-off's parasitics,
+       with gates whose inputs share a signal timed arc by arc as sign-off
+       times them. ``make check-views`` compares each level's hand-off view
+       with its own timing on sign-off's parasitics for a sample of every
+       interface's ports, and passes at both levels (worst 0.07 ps at the
+       tile, 0.71 ps at the top). The flow's views, which the top's
+       sign-off read, fail the same test (``make check-flow-views``) by up
+       to 3 ps at the tile, which flat timing covers.
+     - runs ``views_01``, ``views_02`` and ``release_1.0``, and the bad
+       cases ``make check-views-bad`` and ``make handoff-views-bad``

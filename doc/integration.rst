@@ -13,8 +13,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes one folder a level, ``build/handoff/mkl_top`` and
-``build/handoff/mkl_tile``, from the final layouts, their views and the
-parasitics of the last whole sign-off run (``build/signoff``). Each folder
+``build/handoff/mkl_tile``, from the final layouts, their abstracts and the
+parasitics of the last whole sign-off run (``build/signoff``). Release 1.0's
+folders are listed, file by file, in ``runs/release_1_0.rst``. Each folder
 holds these files, named after its level:
 
 .. list-table::
@@ -43,13 +44,19 @@ holds these files, named after its level:
      - the commit, the run, the sign-off verdict, and each file's size and
        SHA-256
 
-Each view is written from the routed database, one corner in each session,
-since with several corners loaded the fast view got the slow corner's
-clock-to-output, and without the constraints' driving cells, which the
-timing model would count into every arc. The timing views leave out the
-path exceptions that name ``-through`` or ``-to`` points, as the layout tool
-warns. How far the views lie from the block's own timing on its parasitics
-is given under Timing views against the layout.
+Each timing view is written from the final database on sign-off's
+parasitics of its corner, one corner in each session, since with several
+corners loaded the fast view got the slow corner's clock-to-output. The
+constraints are read without their driving cells, which the timing model
+would count into every arc. Gates with two inputs on one signal are timed
+arc by arc, as sign-off times them. The views leave out the path exceptions
+that name ``-through`` or ``-to`` points, as the layout tool warns. How far
+they lie from the block's own timing on its parasitics is given under Timing
+views against the layout.
+
+These views are not the ones that the flow wrote for the top's layout and
+sign-off (``build/LEVEL/views``). Those time the layout on the layout tool's
+own extraction, and the top's sign-off read the tile through them.
 
 The project's SDC files hold both modes, chosen by ``SIGNOFF_MODE``, and
 count the port budgets from the mean clock arrival at the block's registers
@@ -147,7 +154,7 @@ The block builds its own clock trees from its ``clk`` and ``fclk`` pins, and
 the tile clocks are gated inside it. Because the port budgets count from the
 mean clock arrival at the block's registers, the accelerator's clock at the
 commit unit must be aligned with that arrival rather than with the clock pin.
-The mean arrival at the registers, from each clock pin, in ``signoff_top_04``:
+The mean arrival at the registers, from each clock pin, in ``release_1.0``:
 
 =======  ========  ========  ========
 clock    SS        TT        FF
@@ -156,9 +163,10 @@ clk      404 ps    313 ps    265 ps
 fclk     79.3 ps   60.7 ps   51.1 ps
 =======  ========  ========  ========
 
-The timing views carry the same latency as the insertion of their clock
-pins (``min_clock_tree_path`` and ``max_clock_tree_path``, 352 to 408 ps for
-``clk`` at SS over the tables' input slews), so a tree builder that reads
+The hand-off timing views carry the insertion of their clock pins
+(``min_clock_tree_path`` and ``max_clock_tree_path``). For ``clk`` rising
+at a 20 ps transition these are 361.8 and 398.5 ps at SS, 283.6 and
+315.0 ps at TT, and 240.4 and 271.0 ps at FF, so a tree builder that reads
 them balances the four copies' ``clk`` pins against the commit unit's
 registers with the right offset. Inside the block, the registers' ``clk``
 arrivals span 21.1 ps at SS and the tiles' clock pins come 5.5 ps before
@@ -281,7 +289,7 @@ and pitch run east to west beneath them.
 At the sustained workload of the bench (a full ring, at TT, the sign-off
 command's power corner) the block takes 448.9 mW, of which its twelve
 tiles and twelve SRAMs take 367.8 mW, its clock tree 11.3 mW and leakage
-1.8 mW (``signoff_top_04``), so four copies take about 1.8 W.
+1.8 mW (``release_1.0``), so four copies take about 1.8 W.
 
 The block's static drop budget is 2.5% per rail, 2.0% in the top's grid and
 0.5% in each tile's. The top's share is counted from the accelerator's bumps,
@@ -313,59 +321,42 @@ Timing views against the layout
 
 Sign-off times the top with the tile's view and does not hold a view to its
 layout, so ``make check-views`` does. For a sample of each interface's ports
-it times the level twice at SS and at FF, once from its view and once from
-its netlist with sign-off's parasitics, under the same constraints (input
-delays and output delays of 0, a 20 ps transition at every input, 4 fF on
-every output, the SDC's derates). It flags a difference over 0.5 ps or 1% of
-the layout's figure, whichever is larger. It flagged 22 differences at the
-tile (``views_01``, on ``signoff_tile_05``) and 69 at the top (``views_02``, on
-``signoff_top_04``), so the check fails, and the views are to be used with
-these margins:
+it times the level twice at SS and at FF, once from its hand-off view and
+once from its netlist with sign-off's parasitics, under the same constraints
+(input delays and output delays of 0, a 20 ps transition at every input,
+4 fF on every output, the SDC's derates). It flags a difference over 0.5 ps
+or 1% of the layout's figure, whichever is larger. In release 1.0 the
+hand-off views pass at both levels:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 30 46
+========  =======  ==========================================================
+level     figures  worst difference, view minus layout
+========  =======  ==========================================================
+mkl_tile  60       ``bcast_in[0]`` hold at SS, -0.07 ps (71.35 against 71.42)
+mkl_top   100      ``hreadyout`` earliest arrival at FF, -0.71 ps (-0.6%)
+========  =======  ==========================================================
 
-   * - ports
-     - difference, view minus layout
-     - cause, and which way the view errs
-   * - tile outputs (``sbox_out``, ``digest_out``)
-     - +1.0 to +3.0 ps on both the latest and the earliest arrival
-     - The view's output pins carry their own wire's capacitance (0.56 to
-       1.18 fF), which its tables already hold, so the timer counts it
-       twice. Pessimistic for setup at the receiver, optimistic for its
-       hold. With those capacitances at 0 all figures agree within 1.02 ps.
-   * - tile inputs at SS (``bcast_in``, ``absorb_in``)
-     - setup 0.59 to 0.68 ps short, hold about 0.6 ps long
-     - The layout tool's own extraction, from which the view is written,
-       makes these short input paths slightly faster than sign-off's.
-       Optimistic for setup by under 1 ps.
-   * - top ``clk`` inputs (columns, ``dig_ready``)
-     - setup up to 13.5 ps long, hold up to 11.7 ps short
-     - The top's clock tree is 6.3 to 10.4 ps slower on sign-off's
-       parasitics than in the layout tool's extraction (measured on
-       ``top_route_10``: its latency spans 264 to 424 ps at SS, against 254
-       to 418 ps). Pessimistic for setup,
-       optimistic for hold.
-   * - top ``clk`` outputs (``col_ready``, digests)
-     - latest arrival up to 12.6 ps early, earliest up to 21.0 ps early
-     - The same clock tree difference, and extraction of the long spine
-       wires. Optimistic for setup at the receiver, pessimistic for its
-       hold.
-   * - top AHB inputs (``fclk``)
-     - setup up to 10.9 ps long, hold up to 3.2 ps short
-     - The ``fclk`` tree agrees within 1.2 ps, so this is the data paths'
-       extraction. Pessimistic for setup, optimistic for hold.
-   * - top AHB outputs
-     - within 0.92 ps at FF, up to +1.7 ps at SS
-     - The output pin capacitance, as at the tile.
+So the views can be used as they are for the sampled ports. The sample
+leaves out ``frst_n``, ``rst_n`` and the scan ports, so the exceptions that
+the top's model drops (those with ``-through`` or ``-to``) are not
+exercised, and TT, other input slews and other loads were not compared.
 
-So the accelerator should keep 12 ps of hold margin on the block's ``clk``
-inputs and 13 ps of setup margin on its ``clk`` outputs beyond what the
-views show, or time the block from its netlist and SPEF. The sample leaves
-out ``frst_n``, ``rst_n`` and the scan ports, so the exceptions that the top's
-model drops (those with ``-through`` or ``-to``) are not exercised, and TT
-was not compared.
+Two causes kept the earlier views off, and both are gone from the hand-off.
+The layout tool's own extraction makes the top's clock tree 5.5 to 8.7 ps
+faster than sign-off's (``clk`` latency at SS 256.4 to 405.5 ps against
+261.9 to 414.1 ps), so the hand-off views are written on sign-off's
+parasitics. The layout tool also times a gate's inputs that carry one signal
+(tied pins of an AO332 or OA332) as switching together, which sign-off does
+not. At the top that moved twelve sampled figures by up to 12.1 ps, all on
+the safe side (``col_ready``'s earliest arrival early, ``dig_ready``'s hold
+and the AHB inputs' setup long), and ``frst_n``'s setup by 50 ps, so the
+hand-off views are written with that timing off.
+
+The flow's own views, on which the top was laid out and signed off, keep
+both, and ``make check-flow-views`` fails on them. Its largest differences
+at the tile are those of the ring outputs (``sbox_out``, ``digest_out``),
+whose latest and earliest arrivals come 1.0 to 3.0 ps late. That is
+pessimistic for the top's setup and optimistic for its hold, which flat
+timing over the top and its tiles covers (``flat_08``, hold +5.3 ps).
 
 Registers
 ---------
@@ -376,17 +367,19 @@ its responses and the start handshake are given in :doc:`interface`.
 Open items
 ----------
 
-The figures below are those of the run records (``runs/signoff_runs.rst``,
-``runs/handoff_01.rst``). Both levels are signed off, and release 1.0 has
-not been made. The hand-off folders of ``handoff_01`` were made from
-``top_route_10``, which has since given way to ``top_route_11``.
+The figures below are those of release 1.0 (``runs/release_1_0.rst``),
+which signed off both levels with the release bars and wrote the hand-off
+folders from a clean checkout of commit ``c9b1ce5``.
 
 * The top's clock tree has one fragile branch. 28 absorb and mid-spine
   registers hang on five buffers fed over a long wire, and when that wire
   routed 6.6 fF longer (``top_route_10``) the spread of all ``clk`` sinks
   rose from 21.5 to 35.3 ps. The delivered layout has 21.5 ps.
-* The timing views differ from the block's own timing as given under
-  Timing views against the layout, and ``make check-views`` fails.
+* The flow's own views, through which the top's sign-off read the tile,
+  fail the views' comparison (``make check-flow-views``). The tile's ring
+  outputs come 1.0 to 3.0 ps late there, which flat timing over the top and
+  its tiles covers. The hand-off views pass.
+* The views' comparison samples no reset or scan port and no TT corner.
 * Every figure that rests on the SRAMs' typical-only view is an estimate,
   and so are the SRAMs' share of the power and drop. The SRAMs' layout is
   not in the GDS.
