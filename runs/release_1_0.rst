@@ -159,5 +159,11 @@ views carry the same kind of pin capacitance (0.78 fF on ``sbox_out[31]``)
 and agree within 0.09 ps, so the difference was the layout tool's
 extraction, which zeroing the capacitance happened to offset.
 
-Not done in this run: CI's bad cases (CI runs them), TT and other slews in
+CI on a clean clone of ``c9b1ce5`` with an empty home folder passed its
+three parts in 31.6 minutes, the new bad case among them::
+
+    Error: views.tcl, 47 views: absorb_in[0] drives 1 pins and 0 ports but has no parasitics in tests/cases/handoff_bad/one_net.spef
+    handoff views: the bad case fails, as it must
+
+Not done in this run: CI's bad cases (CI ran them), TT and other slews in
 the views' comparison, and the reset and scan ports in its sample.
