@@ -31,13 +31,20 @@ endef
 check-xprop:
 	python3 scripts/check_xprop.py --sim "$(SIM)" --threads $(SIM_THREADS) --work $(CHECKS_DIR)/xprop
 
-# The patch is written afresh from the current RTL, so that it still applies.
+# The patches are written afresh from the current RTL, so that they still apply. Without the
+# reset of hresp's flop the run must fail on an unknown output, and without that of the digest
+# FIFO's valid flop it must fail as a stall. Both write the same bad-case log, so the stall runs
+# first and the log left behind is that of the unknown output.
 check-xprop-bad:
 	@python3 tests/cases/xprop_bad/generate.py
-	@rm -rf $(CHECKS_DIR)/xprop_bad && mkdir -p $(CHECKS_DIR)/xprop_bad && cp -r rtl $(CHECKS_DIR)/xprop_bad/
-	@patch -s -p1 -d $(CHECKS_DIR)/xprop_bad < tests/cases/xprop_bad/no_reset.patch
+	@rm -rf $(CHECKS_DIR)/xprop_bad
+	@for case in stall unknown; do mkdir -p $(CHECKS_DIR)/xprop_bad/$$case && cp -r rtl $(CHECKS_DIR)/xprop_bad/$$case/; done
+	@patch -s -p1 -d $(CHECKS_DIR)/xprop_bad/stall < tests/cases/xprop_bad/no_reset.patch
+	@patch -s -p1 -d $(CHECKS_DIR)/xprop_bad/unknown < tests/cases/xprop_bad/hresp_no_reset.patch
 	$(call expect_failure,check_xprop,python3 scripts/check_xprop.py --sim "$(SIM)" --threads $(SIM_THREADS) \
-	  --rtl-dir $(CHECKS_DIR)/xprop_bad/rtl --work $(CHECKS_DIR)/xprop_bad)
+	  --rtl-dir $(CHECKS_DIR)/xprop_bad/stall/rtl --work $(CHECKS_DIR)/xprop_bad/stall,: stall)
+	$(call expect_failure,check_xprop,python3 scripts/check_xprop.py --sim "$(SIM)" --threads $(SIM_THREADS) \
+	  --rtl-dir $(CHECKS_DIR)/xprop_bad/unknown/rtl --work $(CHECKS_DIR)/xprop_bad/unknown,: X or Z on a control output)
 
 # SLVT share
 .PHONY: check-slvt check-slvt-bad

@@ -90,11 +90,15 @@ module xprop_tb;
   logic checking = 1'b0;
   int   samples = 0;
   int   unknown = 0;
+  int   unknown_by_output [4] = '{0, 0, 0, 0};
 
   task automatic sample(input string edge_name);
     logic [3:0] values;
     values = {col_ready, dig_valid, hreadyout, hresp};
     samples++;
+    for (int output_bit = 0; output_bit < 4; output_bit++) begin
+      if ($isunknown(values[3 - output_bit])) unknown_by_output[output_bit]++;
+    end
     if ($isunknown(values)) begin
       unknown++;
       if (unknown <= 10) begin
@@ -130,6 +134,7 @@ module xprop_tb;
     logic [31:0] status;
     int cycles;
     bit digest_seen;
+    string stalled_at;
 
     // Both resets fall from X and stay low over their minimum number of rising edges
     #10;
@@ -153,6 +158,7 @@ module xprop_tb;
       @(posedge clk);
       cycles++;
     end while (col_ready !== 1'b1 && cycles < TIMEOUT_CYCLES);
+    stalled_at = col_ready === 1'b1 ? "" : "col_ready";
     #1;
     col_valid = 1'b0;
     col_last = 1'b0;
@@ -164,11 +170,15 @@ module xprop_tb;
       digest_seen = dig_valid === 1'b1 && dig_ready;
       cycles++;
     end
+    if (stalled_at == "" && !digest_seen) stalled_at = "dig_valid";
     status = 32'd1;
     for (int reads = 0; reads < 20 && status[1] !== 1'b1; reads++) begin
       ahb(1'b0, 8'h04, 32'd0, status);
     end
     repeat (TAIL_CYCLES) @(posedge clk);
+    if (stalled_at != "") $display("xprop: stalled waiting for %s", stalled_at);
+    $display("xprop: samples with X or Z by output: col_ready %0d, dig_valid %0d, hreadyout %0d, hresp %0d",
+             unknown_by_output[0], unknown_by_output[1], unknown_by_output[2], unknown_by_output[3]);
     $display("xprop: tree %s, STATUS %h, %0d samples, %0d with X or Z",
              digest_seen ? "done" : "not done", status, samples, unknown);
     $finish;
@@ -222,13 +232,29 @@ def main():
             print(line)
 
     summary = re.search(r"xprop: tree (done|not done), STATUS (\S+), (\d+) samples, (\d+) with X or Z", text)
-    if summary is None:
+    by_output = re.search(r"xprop: samples with X or Z by output: " +
+                          ", ".join(rf"{name} (\d+)" for name in OUTPUTS), text)
+    if summary is None or by_output is None:
         print(f"FAIL check_xprop mkl_top: the simulation ended without a summary (exit {result.returncode}, log {log})")
         return 1
     tree, status, samples, unknown = summary.group(1), summary.group(2), int(summary.group(3)), int(summary.group(4))
+    counts = dict(zip(OUTPUTS, map(int, by_output.groups())))
+    stall = re.search(r"xprop: stalled waiting for (\w+)", text)
     figure = f"{unknown} of {samples} samples with X or Z on {', '.join(OUTPUTS)}; tree {tree}"
-    if unknown or tree != "done" or result.returncode != 0:
-        print(f"FAIL check_xprop mkl_top: {figure}" + (f", exit {result.returncode}" if result.returncode else ""))
+    exit_note = f", exit {result.returncode}" if result.returncode else ""
+
+    # One verdict, by the first cause that applies: an unknown on an output is what
+    # this check is for, and a stall or a failed assertion can follow from it.
+    if unknown:
+        named = ", ".join(f"{name} in {count} samples" for name, count in counts.items() if count)
+        print(f"FAIL check_xprop mkl_top: X or Z on a control output after reset ({named}); {figure}{exit_note}")
+        return 1
+    if tree != "done":
+        waited = stall.group(1) if stall else "dig_valid"
+        print(f"FAIL check_xprop mkl_top: stall, no {waited} within {args.timeout_cycles} cycles; {figure}{exit_note}")
+        return 1
+    if result.returncode != 0:
+        print(f"FAIL check_xprop mkl_top: the simulation failed (exit {result.returncode}, log {log}); {figure}")
         return 1
     print(f"PASS check_xprop mkl_top: {figure}")
     return 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a patch that takes the reset off the digest FIFO's output valid register."""
+"""Writes the patches of the four-state bad cases, each taking one reset off a register."""
 
 import difflib
 import sys
@@ -7,25 +7,40 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent.parent
-SOURCE = "rtl/mkl_dig_fifo.sv"
 
-RESET = """    if (rst) begin
+# The digest FIFO's out_valid_q is cleared on the first edge after the core reset,
+# before the check samples, but the unknown pop on that edge leaves the FIFO's
+# count of committed entries unknown, so can_reserve goes unknown and the tree stalls.
+FIFO_VALID = ("rtl/mkl_dig_fifo.sv", """    if (rst) begin
       out_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-"""
-NO_RESET = """    if (rst) begin
+""", """    if (rst) begin
       skid_valid_q <= 1'b0;
-"""
+""")
+
+# resp_reg drives hresp straight from the flop and is first written on the fclk
+# edge after frst_n rises, so hresp is unknown for that cycle after reset.
+AHB_RESP = ("rtl/mkl_ahb_regs.sv", """    if (!frst_n) begin
+      ready_reg <= 1'b1;
+      resp_reg  <= 1'b0;
+      rdata_reg <= 32'd0;
+""", """    if (!frst_n) begin
+      ready_reg <= 1'b1;
+      rdata_reg <= 32'd0;
+""")
+
+PATCHES = {"no_reset.patch": FIFO_VALID, "hresp_no_reset.patch": AHB_RESP}
 
 
 def main():
-    before = (ROOT / SOURCE).read_text()
-    if before.count(RESET) != 1:
-        sys.exit(f"generate: the reset of out_valid_q is no longer in {SOURCE} as expected")
-    after = before.replace(RESET, NO_RESET)
-    diff = difflib.unified_diff(before.splitlines(keepends=True), after.splitlines(keepends=True),
-                                f"a/{SOURCE}", f"b/{SOURCE}")
-    (HERE / "no_reset.patch").write_text("".join(diff))
+    for patch, (source, reset, no_reset) in PATCHES.items():
+        before = (ROOT / source).read_text()
+        if before.count(reset) != 1:
+            sys.exit(f"generate: the reset that {patch} takes off is no longer in {source} as expected")
+        after = before.replace(reset, no_reset)
+        diff = difflib.unified_diff(before.splitlines(keepends=True), after.splitlines(keepends=True),
+                                    f"a/{source}", f"b/{source}")
+        (HERE / patch).write_text("".join(diff))
 
 
 if __name__ == "__main__":
