@@ -137,3 +137,67 @@ unit-%: FORCE
 	@$(SIM) -f tests/unit/$*_tb.f --top $*_tb --seed $(UNIT_SEED) > build/unit/$*_tb.sim.log 2>&1 \
 	  || { tail -20 build/unit/$*_tb.sim.log; exit 1; }
 	@tail -1 build/unit/$*_tb.sim.log
+
+# Lint
+# The simulator's -W all turns on none of the lints that are off by default, so every class is named.
+# --verilator-lints reports each hit as an error, and lint_check.py judges the report against the
+# accepted messages in lint_waivers.txt.
+LINT_DIR ?= build/lint
+# LINT_ROOT lints another copy of the sources, with the same paths below it.
+LINT_ROOT ?= .
+LINT_WAIVERS ?= tools/lint_waivers.txt
+LINT_LEVELS = mkl_tile mkl_top
+LINT_CLASSES = ALWCOMBORDER ALWNEVER ASCRANGE ASSIGNDLY ASSIGNEQEXPR ASSIGNIN BADSTDPRAGMA BADVLTPRAGMA \
+  BLKANDNBLK BLKLOOPINIT BLKSEQ BSSPACE CASEINCOMPLETE CASEOVERLAP CASEWITHX CASEX CASTCONST CDCRSTLOGIC \
+  CLKDATA CMPCONST COLONPLUS COMBDLY CONSTRAINTIGN CONTASSREG COVERIGN DECLFILENAME DEFOVERRIDE DEFPARAM \
+  DEPRECATED ENCAPSULATED ENDLABEL ENUMITEMWIDTH ENUMVALUE EOFNEWLINE FINALDLY FSMMULTI FUNCTIMECTL FUTURE \
+  GENCLK GENUNNAMED HIERBLOCK HIERPARAM IEEEMAYDEPRECATE IFDEPTH IGNOREDRETURN IMPERFECTSCH IMPLICIT \
+  IMPLICITSTATIC IMPORTSTAR IMPURE INCABSPATH INFINITELOOP INITIALDLY INSECURE INSIDETRUE LATCH LITENDIAN \
+  MINTYPMAXDLY MISINDENT MODDUP MODMISSING MULTIDRIVEN MULTIDRIVENPROC MULTITOP NEVERMATCH NEWERSTD NOEFFECT \
+  NOLATCH NONSTD NORETURN NOTREDOP NULLPORT PARAMNODEFAULT PINCONNECTEMPTY PINMISSING PINNOCONNECT PINNOTFOUND \
+  PKGNODECL PREPROCZERO PROCASSINIT PROCASSWIRE PROFOUTOFDATE PROTECTED PROTOTYPEMIS RANDC REALCVT REDEFMACRO \
+  RISEFALLDLY SELRANGE SHORTREAL SIDEEFFECT SIMILARNAME SPECIFYIGN SPLITVAR STATICVAR STMTDLY SUPERNFIRST \
+  SYMRSVDWORD SYNCASYNCNET TICKCOUNT TIMESCALEMOD UNDRIVEN UNOPT UNOPTFLAT UNOPTTHREADS UNPACKED UNSATCONSTR \
+  UNSIGNED UNUSED UNUSEDGENVAR UNUSEDLOOP UNUSEDPARAM UNUSEDSIGNAL USERERROR USERFATAL USERINFO USERWARN \
+  VARHIDDEN WAITCONST WIDTH WIDTHCONCAT WIDTHEXPAND WIDTHTRUNC WIDTHXZEXPAND ZERODLY ZEROREPL
+LINT = $(POPPY) sim --lint-only --verilator-lints $(addprefix -W warn-,$(LINT_CLASSES))
+
+# The top reads the bench's models of the clock gate and the SRAMs as library files.
+LINT_FILES_mkl_tile = $(TILE_RTL)
+LINT_FILES_mkl_top = $(addprefix -v ,$(wildcard tb/models/*.sv)) $(TOP_RTL)
+
+# $(call lint_level,LEVEL,ROOT,REPORT) lints LEVEL from the sources under ROOT and judges its REPORT.
+lint_level = mkdir -p $(dir $(3)) && rm -f $(3) && cd $(2) && \
+  $(LINT) --top $(1) $(LINT_FILES_$(1)) > $(abspath $(3)) 2>&1; \
+  python3 $(CURDIR)/tools/lint_check.py --level $(1) --levels $(subst $(space),$(comma),$(LINT_LEVELS)) \
+    --status $$? $(abspath $(3)) $(abspath $(LINT_WAIVERS))
+
+.PHONY: lint lint-tile lint-top lint-bad
+lint: lint-tile lint-top
+
+lint-tile lint-top: lint-%: FORCE
+	@$(call lint_level,mkl_$*,$(LINT_ROOT),$(LINT_DIR)/mkl_$*.log)
+
+# Bad cases
+# Each lints a patched copy of the tile's sources and must fail for its own reason: a width mismatch
+# that no waiver covers, and a waiver that is left with nothing to match.
+lint-bad:
+	@rm -rf $(LINT_DIR)/bad
+	@python3 tests/cases/lint_bad/generate.py $(LINT_DIR)/bad
+	@for case in width scan_en_read; do \
+	  mkdir -p $(LINT_DIR)/bad/$$case && cp -r rtl $(LINT_DIR)/bad/$$case/ && \
+	  patch -s -p1 -d $(LINT_DIR)/bad/$$case < $(LINT_DIR)/bad/$$case.patch || exit 1; \
+	done
+	$(call lint_expect_failure,width,^not waived: rtl/mkl_tile.sv:[0-9]+: error: .*\[WIDTHEXPAND\])
+	$(call lint_expect_failure,scan_en_read,UNUSEDSIGNAL at rtl/mkl_tile.sv:16 matches 0 messages)
+
+# $(call lint_expect_failure,CASE,PATTERN): the check of CASE must fail with a line that matches PATTERN
+define lint_expect_failure
+	@($(call lint_level,mkl_tile,$(LINT_DIR)/bad/$(1),$(LINT_DIR)/bad/$(1).log)) > $(LINT_DIR)/bad/$(1).check 2>&1; \
+	  status=$$?; tail -1 $(LINT_DIR)/bad/$(1).check; \
+	  if [ $$status -ne 0 ] && grep -qE '$(2)' $(LINT_DIR)/bad/$(1).check; then \
+	    echo "lint $(1): the bad case fails, as it must"; \
+	  else \
+	    echo "lint $(1): the bad case was not caught (see $(LINT_DIR)/bad/$(1).check)"; exit 1; \
+	  fi
+endef
