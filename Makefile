@@ -105,6 +105,7 @@ ci-sources-top:
 ci-layout:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
+	$(MAKE) lint lint-bad
 	$(MAKE) unit
 	$(MAKE) check-floorplan-bad
 	$(MAKE) ci-flow

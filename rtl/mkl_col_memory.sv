@@ -69,7 +69,7 @@ module mkl_col_memory (
     end else if (tree_start) begin
       beats_q <= cfg_col_beats[9:0];
       for (int bit_index = 0; bit_index < 17; bit_index++) begin
-        last_column_q[bit_index] <= bit_index < cfg_tree_log;
+        last_column_q[bit_index] <= 5'(bit_index) < cfg_tree_log;
       end
     end
   end
