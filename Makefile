@@ -52,12 +52,12 @@ signoff-top: signoff-tile
 	$(SIGNOFF) signoff/mkl_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 # A release: the whole sign-off with the release bars, our own checks, the hand-off folders, and then the
-# hand-off views and the flow's views against the layout (-k: both run, and either failing fails the release).
+# hand-off views against the layout.
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
-	$(MAKE) -k check-views check-flow-views
+	$(MAKE) check-views
 
 early: early-tile early-top
 

@@ -161,18 +161,12 @@ worst-paths:
 	  || { tail -n 20 $(CHECKS_DIR)/worst/$$LEVEL.log; status=1; }; done; exit $$status
 
 # Timing views
-# Each level's hand-off views (make handoff) at SS and FF against its own timing on sign-off's netlist and
-# parasitics (SIGNOFF_DIR), the top's layout linked on the tile's flow views as in its sign-off.
-# check-flow-views holds the flow's own views (build/LEVEL/views, written on the layout tool's extraction), on
-# which the top was laid out and signed off, to the same test.
-.PHONY: check-views check-flow-views check-views-bad
+# Each level's hand-off views (make handoff) at SS, TT and FF against its own timing on sign-off's netlist and
+# parasitics (SIGNOFF_DIR), the top's layout linked on the tile's views as in its synthesis, layout and sign-off.
+.PHONY: check-views check-views-bad
 check-views:
-	@$(call each_level,python3 scripts/compare_views.py --level $$LEVEL --corners SS FF --signoff-dir $(SIGNOFF_DIR) \
+	@$(call each_level,python3 scripts/compare_views.py --level $$LEVEL --corners SS TT FF --signoff-dir $(SIGNOFF_DIR) \
 	  --views $(HANDOFF_DIR)/$$LEVEL --work $(CHECKS_DIR)/views/$$LEVEL)
-
-check-flow-views:
-	@$(call each_level,python3 scripts/compare_views.py --level $$LEVEL --corners SS FF --signoff-dir $(SIGNOFF_DIR) \
-	  --work $(CHECKS_DIR)/flow_views/$$LEVEL)
 
 check-views-bad:
 	$(call expect_failure,compare_views,python3 scripts/compare_views.py --level mkl_tile --corners SS \

@@ -4,7 +4,6 @@
 
 FLOW_LEVELS := mkl_tile mkl_top
 FLOW_THREADS ?= $(PNR_THREADS)
-TILE_VIEW_STAGE ?= final
 FINISH_FROM ?= eco
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -106,33 +105,57 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 flow/pins/mkl_tile.pins flow/pins/mkl_top_south.pins &: flow/pins/generate.py flow/mkl_tile.tcl flow/mkl_top.tcl
 	python3 flow/pins/generate.py
 
-# Views of each level, each corner in a session of its own: the tile's for the top, the top's for the chip
-VIEW_STAGE_mkl_tile ?= $(TILE_VIEW_STAGE)
-VIEW_STAGE_mkl_top ?= final
+# Views of each level
+# The tile's timing views are what the top's synthesis, layout and sign-off read, and what the integrator
+# receives. Each is written from the final database on sign-off's own parasitics of its corner, one corner a
+# session (several corners in one session give the fast view the slow clock to output). The parasitics come
+# from a run of sign-off's extraction alone, in a folder of its own. The top's timing views need its whole
+# sign-off run, so make handoff writes them, and the flow gives only its abstract.
+EXTRACTION_CORES ?= $(SIGNOFF_CORES)
+extraction_dir = build/$(1)/extraction
 
-define flow_level_views
-build/$(1)/logs/views.inputs: build/$(1)/$$(VIEW_STAGE_$(1)).odb constraints/$(1).sdc flow/views.tcl \
-  flow/common.tcl flow/$(1).tcl $($(1)_macros) FORCE
-	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),$$(VIEW_STAGE_$(1)))
-build/$(1)/views/$(1).lef build/$(1)/views/$(1)_ss.lib build/$(1)/views/$(1)_ff.lib \
-  build/$(1)/views/$(1)_tt.lib &: build/$(1)/logs/views.inputs
-	@mkdir -p build/$(1)/views
-	$$(call flow_views,$(1),SS)
-	$$(call flow_views,$(1),FF)
-	$$(call flow_views,$(1),TT)
-
-.PHONY: $(1)-views
-$(1)-views: build/$(1)/views/$(1).lef
+define flow_level_extraction
+build/$(1)/logs/extraction.inputs: build/$(1)/final.def build/$(1)/final.gds signoff/$(1).toml FORCE
+	$$(call content_stamp,$$@,$$(filter-out FORCE,$$^),)
+$(call extraction_dir,$(1))/parasitics/SS.spef $(call extraction_dir,$(1))/parasitics/TT.spef \
+  $(call extraction_dir,$(1))/parasitics/FF.spef &: build/$(1)/logs/extraction.inputs
+	@echo "flow: $(1) sign-off's extraction, log in build/$(1)/logs/extraction.log"
+	@$$(SIGNOFF) signoff/$(1).toml --only parasitics --out $(call extraction_dir,$(1)) -j $$(EXTRACTION_CORES) \
+	    > build/$(1)/logs/extraction.log 2>&1; status=$$$$?; \
+	  if [ $$$$status -ne 0 ] || ! grep -q "^PASS  parasitics" build/$(1)/logs/extraction.log; then \
+	    tail -n 20 build/$(1)/logs/extraction.log; rm -f $(call extraction_dir,$(1))/parasitics/*.spef; exit 1; fi
+	@grep "^PASS  parasitics" build/$(1)/logs/extraction.log
 endef
+$(eval $(call flow_level_extraction,mkl_tile))
 
-# $(call flow_views,LEVEL,CORNER)
+build/mkl_tile/logs/views.inputs: build/mkl_tile/final.odb $(foreach corner,SS TT FF,$(call extraction_dir,mkl_tile)/parasitics/$(corner).spef) \
+  constraints/mkl_tile.sdc flow/views.tcl flow/common.tcl flow/mkl_tile.tcl $(call flow_hook,mkl_tile,views) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^),)
+build/mkl_tile/views/mkl_tile.lef build/mkl_tile/views/mkl_tile_ss.lib build/mkl_tile/views/mkl_tile_ff.lib \
+  build/mkl_tile/views/mkl_tile_tt.lib &: build/mkl_tile/logs/views.inputs
+	@mkdir -p build/mkl_tile/views
+	$(call flow_views,mkl_tile,SS,VIEWS_LEF=1 VIEWS_SPEF=$(call extraction_dir,mkl_tile)/parasitics/SS.spef)
+	$(call flow_views,mkl_tile,FF,VIEWS_SPEF=$(call extraction_dir,mkl_tile)/parasitics/FF.spef)
+	$(call flow_views,mkl_tile,TT,VIEWS_SPEF=$(call extraction_dir,mkl_tile)/parasitics/TT.spef)
+
+build/mkl_top/logs/views.inputs: build/mkl_top/final.odb constraints/mkl_top.sdc flow/views.tcl flow/common.tcl \
+  flow/mkl_top.tcl $(mkl_top_macros) FORCE
+	$(call content_stamp,$@,$(filter-out FORCE,$^),)
+build/mkl_top/views/mkl_top.lef: build/mkl_top/logs/views.inputs
+	@mkdir -p build/mkl_top/views
+	$(call flow_views,mkl_top,SS,VIEWS_LEF=1)
+
+.PHONY: mkl_tile-views mkl_top-views
+mkl_tile-views: build/mkl_tile/views/mkl_tile.lef build/mkl_tile/views/mkl_tile_ss.lib
+mkl_top-views: build/mkl_top/views/mkl_top.lef
+
+# $(call flow_views,LEVEL,CORNER,SETTINGS)
 define flow_views
 	@echo "flow: $(1) views at $(2), log in build/$(1)/logs/views_$(2).log"
-	@$(call flow_environment,$(1)) CORNER=$(2) STAGE=$(VIEW_STAGE_$(1)) TIMING_VIEWS=1 $(PNR) flow/views.tcl > build/$(1)/logs/views_$(2).log 2>&1 \
-	  || { tail -n 30 build/$(1)/logs/views_$(2).log; exit 1; }
+	@$(call flow_environment,$(1)) CORNER=$(2) TIMING_VIEWS=1 HOOK=$(call flow_hook,$(1),views) $(3) \
+	  $(PNR) flow/views.tcl > build/$(1)/logs/views_$(2).log 2>&1 || { tail -n 30 build/$(1)/logs/views_$(2).log; exit 1; }
+	@grep -h '^views: ' build/$(1)/logs/views_$(2).log || true
 endef
-
-$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_views,$(level))))
 
 .PHONY: views
 views: mkl_tile-views mkl_top-views

@@ -1,24 +1,23 @@
-# Abstract and timing views of a level, one corner a session
+# Abstract and timing views of a level's final layout, one corner a session
 #
-# The flow's views (for the top's layout and sign-off) time the layout on the layout tool's own extraction.
-# Given VIEWS_SPEF, the parasitics of that file (sign-off's of the same corner) stand in for it, and the
-# timing view alone goes to VIEWS_DIR: the hand-off's views, which then time as sign-off does.
+# A timing view times the layout on sign-off's parasitics of its corner (VIEWS_SPEF), so that the views that
+# the top reads and the ones that the integrator receives time the block as its sign-off does. VIEWS_LEF=1
+# writes the abstract as well. Both go to VIEWS_DIR, build/LEVEL/views by default.
 source flow/common.tcl
-set spef [expr {[info exists ::env(VIEWS_SPEF)] ? $::env(VIEWS_SPEF) : ""}]
 
-set stage $::env(STAGE)
-read_db $build/$stage.odb
-set routed [expr {$stage in {droute eco final}}]
-# A stage past the tree times its clock as built.
-if {$stage ni {floorplan place}} {
-  set ::clock_tree_built 1
-}
+read_db $build/final.odb
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source_hook
 set_wire_parasitics
-if {$spef ne ""} {
-  if {!$routed} { error "views: parasitics from $spef need a routed stage, not $stage" }
+
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
+file mkdir $views
+
+if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
+  set spef $::env(VIEWS_SPEF)
   read_spef $spef
+
   # Every driver that drives a load must be annotated, or the view would time its net on an estimate. Those
   # left out of the file drive nothing (unread inputs, unused outputs of the tiles and of spare buffers).
   sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -40,16 +39,10 @@ if {$spef ne ""} {
     incr unloaded
   }
   puts "views: parasitics of $spef, $unloaded unannotated drivers, each without a load"
-} elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-} else {
-  estimate_parasitics -placement
+  report_clock_latency
+  write_timing_model -library_name ${level}_[string tolower $corner] $views/${level}_[string tolower $corner].lib
 }
-report_clock_latency
 
-set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
-file mkdir $views
-write_timing_model -library_name ${level}_[string tolower $corner] $views/${level}_[string tolower $corner].lib
-if {$corner eq "SS" && $spef eq ""} {
+if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF)} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }

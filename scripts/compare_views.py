@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Timing views of one level against its layout: setup, hold and clock-to-output of sampled ports in sta."""
+"""Timing views of one level against its layout: setup, hold, recovery, removal and clock-to-output of sampled
+ports in sta."""
 
 import argparse
 import os
@@ -19,21 +20,37 @@ def bits(bus, *indices):
     return [f"{bus}[{index}]" for index in indices]
 
 
-# Sampled ports and the clock that the level's SDC times each against
+# Sampled ports and the clock that the level's SDC times each against. The tile has no reset. scan_en is
+# left out at both levels, because func holds it at 0 and it then has no path in either source and no arc
+# in the views.
 TILE_SAMPLE = {"clk": bits("bcast_in", 0, 255, 511, 767) + bits("absorb_in", 0, 31, 63)
-               + bits("sbox_out", 0, 31, 63) + bits("digest_out", 0, 31, 63) + ["ctl_keep", "ctl_binv"]}
+               + bits("sbox_out", 0, 31, 63) + bits("digest_out", 0, 31, 63) + ["ctl_keep", "ctl_binv"]
+               + bits("scan_in", 0, 7) + bits("scan_out", 0, 7)}
+TOP_SCAN_IN = {"clk": bits("scan_in", 0, 95, 96, 142), "fclk": bits("scan_in", 143)}
 TOP_SAMPLE = {"clk": ["col_valid", "col_last", "col_ready"] + bits("col_data", 0, 63, 127)
               + ["dig_valid", "dig_ready"] + bits("dig_data", 0, 128, 255) + bits("dig_level", 0, 4)
-              + bits("dig_index", 0, 15),
+              + bits("dig_index", 0, 15) + ["rst_n", "frst_n"] + TOP_SCAN_IN["clk"]
+              + bits("scan_out", 0, 95, 96, 142),
               "fclk": ["hsel", "hwrite"] + bits("haddr", 0, 7) + bits("hwdata", 0, 10) + bits("hrdata", 0, 31)
-              + ["hreadyout", "hresp"]}
-LEVELS = {"mkl_tile": {"clocks": {"clk": 680}, "sample": TILE_SAMPLE},
-          "mkl_top": {"clocks": {"clk": 680, "fclk": 2500}, "sample": TOP_SAMPLE}}
+              + ["hreadyout", "hresp", "frst_n"] + TOP_SCAN_IN["fclk"] + bits("scan_out", 143)}
+
+# Figures of the inputs that are not plain data, by port and clock
+# rst_n and frst_n clear clk's reset synchronizers, which sta checks as recovery, and frst_n is also a
+# synchronous reset of the fclk registers. The views hold both kinds as setup arcs. The top's SDC takes hold
+# off both resets, and setup off its scan inputs in func, so the views have no arc for those figures.
+TOP_FIGURES = {("rst_n", "clk"): ("recovery",), ("frst_n", "clk"): ("recovery",), ("frst_n", "fclk"): ("setup",)}
+TOP_FIGURES.update({(port, clock): ("hold",) for clock, ports in TOP_SCAN_IN.items() for port in ports})
+
+LEVELS = {"mkl_tile": {"clocks": {"clk": 680}, "sample": TILE_SAMPLE, "figures": {}},
+          "mkl_top": {"clocks": {"clk": 680, "fclk": 2500}, "sample": TOP_SAMPLE, "figures": TOP_FIGURES}}
 
 INPUT_FIGURES = ("setup", "hold")
 OUTPUT_FIGURES = ("max", "min")
-LINE = re.compile(r"^views: (setup|hold|max|min) (\S+) (\S+) (-?\d+\.\d+) required (\S+) arrival (-?\d+\.\d+) "
-                  r"(?:end|start) (\S+)$")
+# A view is a Liberty model, which holds recovery and removal as setup and hold arcs.
+VIEW_CHECKS = {"setup": ("setup", "recovery"), "recovery": ("setup", "recovery"),
+               "hold": ("hold", "removal"), "removal": ("hold", "removal")}
+LINE = re.compile(r"^views: (setup|hold|recovery|removal|max|min) (\S+) (\S+) (-?\d+\.\d+) required (\S+) "
+                  r"arrival (-?\d+\.\d+) (?:end (\S+) check (\S+)|start (\S+))$")
 
 
 class Failure(Exception):
@@ -109,26 +126,35 @@ def run_sta(sta, environment, log):
     return None
 
 
-def read_figures(log, sample, source):
-    """{(port, figure): (value, endpoint), or None without a path} from one session's log; anything not
-    understood is a failure."""
+def read_figures(log, sample, source, corner):
+    """{(port, clock, figure): (value, end of the path), or None without a path} from one session's log;
+    anything not understood is a failure."""
     figures = {}
     for line in log.read_text().splitlines():
         if not line.startswith("views:") or line == "views: done":
             continue
         if line.startswith("views: derate ") or line.startswith("views: annotation "):
             continue
-        none = re.match(r"^views: none (setup|hold|max|min) (\S+) (\S+)$", line)
-        if none:
-            figures[none.group(2), none.group(1)] = None
-            continue
-        match = LINE.match(line)
+        none = re.match(r"^views: none (setup|hold|recovery|removal|max|min) (\S+) (\S+)$", line)
+        match = none or LINE.match(line)
         if match is None:
             raise Failure(f"unparsed line in {log}: {line!r}")
-        figure, port, clock, value, _, _, point = match.groups()
-        if sample.get(port) != clock:
-            raise Failure(f"{source} gives {port} against {clock}, which is not in the sample (log {log})")
-        figures[port, figure] = (float(value), point)
+        figure, port, clock = match.group(1, 2, 3)
+        if figure not in sample.get((port, clock), ()):
+            raise Failure(f"{source} at {corner} gives {figure} of {port} against {clock}, which is not in the sample "
+                          f"(log {log})")
+        if none:
+            figures[port, clock, figure] = None
+            continue
+        value, end, check, start = match.group(4, 7, 8, 9)
+
+        # The layout must check the figure that the sample names, and the view the arc that stands for it.
+        if check is not None:
+            allowed = VIEW_CHECKS[figure] if source == "view" else (figure,)
+            if check not in allowed:
+                raise Failure(f"{source} at {corner} times {figure} of {port} against {clock} as a {check} check "
+                              f"at {end} (log {log})")
+        figures[port, clock, figure] = (float(value), end or start)
     return figures
 
 
@@ -148,7 +174,7 @@ def pessimistic(figure, difference):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
-    parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF", "TT"])
+    parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], choices=["SS", "TT", "FF"])
     parser.add_argument("--views", type=Path, help="folder of LEVEL_CORNER.lib (default build/LEVEL/views)")
     parser.add_argument("--signoff-dir", type=Path, default=Path("build/signoff"),
                         help="sign-off's folder, holding LEVEL/layout/final.v and LEVEL/parasitics/CORNER.spef")
@@ -178,9 +204,6 @@ def main():
 
 def compare(args, level):
     settings = LEVELS[level]
-    sample = {port: clock for clock, ports in settings["sample"].items() for port in ports}
-    if not sample:
-        raise Failure("empty sample")
     views = args.views or Path(f"build/{level}/views")
     sdc = args.sdc or Path(f"constraints/{level}.sdc")
     netlist = args.signoff_dir / level / "layout" / "final.v"
@@ -203,9 +226,22 @@ def compare(args, level):
     # Ports of the netlist, of every view, and of the sample
     ports = module_ports(netlist, level)
     netlist_bits = port_bits(ports)
-    for port in sample:
-        if port not in netlist_bits:
-            raise Failure(f"sampled port {port} is not a port of {netlist}")
+    sample = {}
+    for clock, names in settings["sample"].items():
+        for port in names:
+            if port not in netlist_bits:
+                raise Failure(f"sampled port {port} is not a port of {netlist}")
+            if (port, clock) in sample:
+                raise Failure(f"{port} is sampled twice against {clock}")
+            plain = INPUT_FIGURES if netlist_bits[port] == "input" else OUTPUT_FIGURES
+            sample[port, clock] = settings["figures"].get((port, clock), plain)
+    if not sample:
+        raise Failure("empty sample")
+    for (port, clock), figures in settings["figures"].items():
+        if sample.get((port, clock)) != figures:
+            raise Failure(f"{port} against {clock} has figures {figures} but is not in the sample")
+        if netlist_bits[port] != "input" or not set(figures) <= set(VIEW_CHECKS):
+            raise Failure(f"{port} against {clock}: {figures} are not the figures of an input")
     for clock in settings["clocks"]:
         if netlist_bits.get(clock) != "input":
             raise Failure(f"clock {clock} is not an input of {netlist}")
@@ -226,7 +262,8 @@ def compare(args, level):
 
     common = dict(os.environ, FLOW_HOME=str(PLATFORM.parent.parent), LEVEL=level,
                   CLOCKS=" ".join(f"{clock} {period}" for clock, period in settings["clocks"].items()),
-                  SAMPLE=" ".join(f"{{{port}}} {clock}" for port, clock in sample.items()),
+                  SAMPLE=" ".join(f"{{{port}}} {clock} {{{' '.join(figures)}}}"
+                                  for (port, clock), figures in sample.items()),
                   TRANSITION=f"{args.transition:g}", LOAD=f"{args.load:g}", DERATES=args.derates)
     sessions = {}
     for corner in corners:
@@ -245,11 +282,10 @@ def compare(args, level):
             raise Failure(f"{key[1]} at {key[0]}: {problem}")
 
     # Figures of both sources
-    expected = {(port, figure) for port, clock in sample.items()
-                for figure in (INPUT_FIGURES if netlist_bits[port] == "input" else OUTPUT_FIGURES)}
+    expected = {(port, clock, figure) for (port, clock), figures in sample.items() for figure in figures}
     figures = {}
     for key, log in logs.items():
-        figures[key] = read_figures(log, sample, f"{key[1]} at {key[0]}")
+        figures[key] = read_figures(log, sample, key[1], key[0])
         if set(figures[key]) != expected:
             missing = sorted(expected - set(figures[key]))
             raise Failure(f"{key[1]} at {key[0]} gives {len(figures[key])} of {len(expected)} figures, "
@@ -261,24 +297,23 @@ def compare(args, level):
                               f"partly without (log {log})")
 
     # Differences
-    lines = [f"{'corner':6} {'figure':6} {'port':16} {'clock':5} {'view':>9} {'layout':>9} {'diff':>8} {'diff%':>7}"
+    lines = [f"{'corner':6} {'figure':8} {'port':16} {'clock':5} {'view':>9} {'layout':>9} {'diff':>8} {'diff%':>7}"
              f"  {'view errs':11} end of the layout's path"]
     flagged = []
+    unmatched = []
     worst = None
     for corner in corners:
-        for port, clock in sample.items():
-            for figure in (INPUT_FIGURES if netlist_bits[port] == "input" else OUTPUT_FIGURES):
-                view_figure = figures[corner, "view"][port, figure]
-                layout_figure = figures[corner, "layout"][port, figure]
+        for (port, clock), port_figures in sample.items():
+            for figure in port_figures:
+                view_figure = figures[corner, "view"][port, clock, figure]
+                layout_figure = figures[corner, "layout"][port, clock, figure]
                 if view_figure is None and layout_figure is None:
-                    raise Failure(f"{port} has no {figure} path at {corner} in the view or the layout: "
-                                  f"a port to leave out of the sample")
+                    raise Failure(f"{port} has no {figure} path against {clock} at {corner} in the view or the "
+                                  f"layout: a port to leave out of the sample")
                 if view_figure is None or layout_figure is None:
                     absent = "view" if view_figure is None else "layout"
-                    entry = (float("inf"), corner, figure, port, None, None, None, None, f"no path in the {absent}")
-                    flagged.append(entry)
-                    worst = entry
-                    lines.append(f"{corner:6} {figure:6} {port:16} {clock:5} no path in the {absent}  FLAG")
+                    unmatched.append((corner, figure, port, absent))
+                    lines.append(f"{corner:6} {figure:8} {port:16} {clock:5} no path in the {absent}  FLAG")
                     continue
                 view, _ = view_figure
                 layout, point = layout_figure
@@ -294,24 +329,27 @@ def compare(args, level):
                     flagged.append(entry)
                 if worst is None or entry[0] > worst[0]:
                     worst = entry
-                lines.append(f"{corner:6} {figure:6} {port:16} {clock:5} {view:9.2f} {layout:9.2f} {difference:8.2f} "
+                lines.append(f"{corner:6} {figure:8} {port:16} {clock:5} {view:9.2f} {layout:9.2f} {difference:8.2f} "
                              f"{percent:6.1f}%  {side:11} {point}{'  FLAG' if over else ''}")
-    if worst is None:
-        raise Failure("empty sample")
 
     def describe(entry):
         _, corner, figure, port, view, layout, difference, percent, side = entry
-        if view is None or layout is None:
-            return f"{port} {figure} at {corner}: {side}"
         return (f"{port} {figure} at {corner}: view {view:.2f} ps, layout {layout:.2f} ps, "
                 f"diff {difference:+.2f} ps ({percent:+.1f}%, {side})")
 
     count = len(lines) - 1
-    basis = (f"{len(sample)} ports at {', '.join(corners)}, {args.transition:g} ps in, {args.load:g} fF out, "
-             f"derates {args.derates}")
+    basis = (f"{len({port for port, _ in sample})} ports at {', '.join(corners)}, {args.transition:g} ps in, "
+             f"{args.load:g} fF out, derates {args.derates}")
+    problems = []
     if flagged:
-        verdict = (f"FAIL compare_views {level}: {len(flagged)} differences over the tolerance, worst "
-                   f"{describe(max(flagged, key=lambda entry: entry[0]))}; {basis}")
+        problems.append(f"{len(flagged)} differences over the tolerance, worst "
+                        f"{describe(max(flagged, key=lambda entry: entry[0]))}")
+    if unmatched:
+        corner, figure, port, absent = unmatched[0]
+        problems.append(f"{len(unmatched)} figures with a path in one source only, first {port} {figure} at {corner}: "
+                        f"no path in the {absent}")
+    if problems:
+        verdict = f"FAIL compare_views {level}: {'; '.join(problems)}; {basis}"
     else:
         verdict = f"PASS compare_views {level}: {count} figures within max(0.5 ps, 1%), worst {describe(worst)}; {basis}"
     return lines, verdict

@@ -1,6 +1,6 @@
 # Interface timing of one level at one corner, from its view or from its layout
-#   LEVEL, CORNER (SS, FF), SOURCE (view, layout), CLOCKS ({clock period} pairs),
-#   SAMPLE ({port clock} pairs), TRANSITION, LOAD;
+#   LEVEL, CORNER (SS, TT, FF), SOURCE (view, layout), CLOCKS ({clock period} pairs),
+#   SAMPLE ({port clock figures} triples), TRANSITION, LOAD;
 #   DERATES (sdc, none), SDC (the level's, for its derates), MACRO_LIBS;
 #   view: VIEW, WRAPPER; layout: NETLIST, SPEF
 source [file dirname [info script]]/corners.tcl
@@ -86,29 +86,43 @@ set_case_analysis 0 [get_ports scan_en]
 set_input_transition $::env(TRANSITION) [all_inputs]
 set_load $::env(LOAD) [all_outputs]
 set sample $::env(SAMPLE)
-foreach {port clock} $sample {
+foreach {port clock figures} $sample {
   set object [get_ports $port]
   if {[get_property $object direction] eq "input"} {
-    set_input_delay -clock $clock 0 $object
+    set_input_delay -clock $clock 0 -add_delay $object
   } else {
-    set_output_delay -clock $clock 0 $object
+    set_output_delay -clock $clock 0 -add_delay $object
   }
 }
+
+# A port may be sampled against both clocks (frst_n), and each figure must come from its own clock alone. The
+# clocks are unrelated, as in the SDC. Paths from an input port straight to an output port (frst_n to hreadyout)
+# are not an output's clock-to-output time.
+foreach {from _} $::env(CLOCKS) {
+  foreach {to _} $::env(CLOCKS) {
+    if {$from ne $to} {
+      set_false_path -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
+set_false_path -from [all_inputs -no_clocks] -to [all_outputs]
 
 # Figures
 # Setup and hold are requirements at the port against the clock port's launching edge, so that the view's
 # check at its pin and the layout's at a register compare: the path's arrival past the required time moved
-# back by one period for setup, and the required time past the arrival for hold. Outputs give their arrival.
+# back by one period for setup, and the required time past the arrival for hold. Recovery and removal at an
+# asynchronous clear are worked out in the same way. Outputs give their arrival.
 proc worst_path {side args} {
   set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
   return [lindex $paths 0]
 }
 
-foreach {port clock} $sample {
+foreach {port clock figures} $sample {
   set object [get_ports $port]
   set period [get_property [get_clocks $clock] period]
   if {[get_property $object direction] eq "input"} {
-    foreach {figure side} {setup max hold min} {
+    foreach figure $figures {
+      set side [expr {$figure in {setup recovery} ? "max" : "min"}]
       set path [worst_path $side -from $object -to [get_clocks $clock]]
       if {$path eq ""} {
         puts "views: none $figure $port $clock"
@@ -117,12 +131,12 @@ foreach {port clock} $sample {
       set arrival [get_property [lindex [get_property $path points] end] arrival]
       set slack [get_property $path slack]
       set required [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
-      set value [expr {$figure eq "setup" ? $arrival - ($required - $period) : $required - $arrival}]
-      puts [format "views: %s %s %s %.3f required %.3f arrival %.3f end %s" $figure $port $clock $value $required \
-        $arrival [get_full_name [get_property $path endpoint]]]
+      set value [expr {$side eq "max" ? $arrival - ($required - $period) : $required - $arrival}]
+      puts [format "views: %s %s %s %.3f required %.3f arrival %.3f end %s check %s" $figure $port $clock $value \
+        $required $arrival [get_full_name [get_property $path endpoint]] [$path check_role]]
     }
   } else {
-    foreach side {max min} {
+    foreach side $figures {
       set path [worst_path $side -from [get_clocks $clock] -to $object]
       if {$path eq ""} {
         puts "views: none $side $port $clock"

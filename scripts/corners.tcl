@@ -5,7 +5,7 @@ set library_groups {AO_%v_%c_nldm_211120.lib.gz INVBUF_%v_%c_nldm_220122.lib.gz 
   SEQ_%v_%c_nldm_220123.lib SIMPLE_%v_%c_nldm_211120.lib.gz}
 set read_files {}
 
-# Reads the cells of one corner (SS, FF) and the macros' files, each file
+# Reads the cells of one corner (SS, TT, FF) and the macros' files, each file
 # once, and gives the files. The SRAMs have one typical view for every corner.
 proc read_corner {corner macro_files} {
   global platform library_groups read_files
