@@ -19,9 +19,9 @@ EQUIV = $(EQCHECK) --config
 # A stage of the flow sources the file that PNR_HOOK_<level>_<stage> names, once its design and constraints are read.
 PNR_HOOK_mkl_top_groute = tools/hooks/laypnr_top.tcl
 PNR_HOOK_mkl_top_eco = tools/hooks/laypnr_top.tcl
-# The hand-off views (make handoff), whose timing must be sign-off's
-PNR_HOOK_mkl_tile_handoff_views = tools/hooks/laypnr_views.tcl
-PNR_HOOK_mkl_top_handoff_views = tools/hooks/laypnr_views.tcl
+# Timing views, which must time as sign-off does
+PNR_HOOK_mkl_tile_views = tools/hooks/laypnr_views.tcl
+PNR_HOOK_mkl_top_views = tools/hooks/laypnr_views.tcl
 
 SYNTH_VERSION := $(shell $(GATESYN) --version)
 

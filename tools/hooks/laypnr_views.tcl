@@ -1,4 +1,4 @@
-# laypnr settings of the hand-off timing views
+# laypnr settings of the timing views
 
 # laypnr times a gate's inputs that carry one signal as switching together
 # (tied AO332 and OA332 pins, say), which sign-off and sta don't. With it on,
