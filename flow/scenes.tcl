@@ -41,6 +41,16 @@ proc add_fast_scene {} {
   define_scene ff -liberty $fast_libraries
 }
 
+# The clock tree is balanced in SLVT and keeps it. Its buffers have the most
+# slack of all, so they went first, and a top whose tree lost 94 of its 430
+# buffers to LVT had one branch of 8 registers 33 ps late.
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 # Repair reaches for SLVT first, so the SLVT cells with the most slack go
 # back to LVT until the share is under the level's limit.
 proc limit_slvt {share least_slack} {
@@ -65,7 +75,7 @@ proc limit_slvt {share least_slack} {
   foreach entry [lsort -real -decreasing -index 0 $fast_cells] {
     lassign $entry slack inst master
     if {$swapped >= $excess || $slack < $least_slack} break
-    if {[$inst isDoNotTouch]} continue
+    if {[$inst isDoNotTouch] || [on_clock_net $inst]} continue
     replace_cell [get_cells [$inst getName]] [get_lib_cells */[string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]]
     incr swapped
   }
