@@ -44,9 +44,13 @@ if {[info exists ram_clock_pin]} {
 
 # tree
 estimate_parasitics -placement
+set tree_options {}
+if {[info exists clock_buffer_distance]} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
 # The tile clock gates stay one a tile, as the RTL has them.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -may_skew 0 \
-  -no_gate_clones
+  -no_gate_clones {*}$tree_options
 report_cts
 
 # SRAMs onto the register tree

@@ -131,6 +131,11 @@ set input_buffer BUFx2_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
+# No wire of the tree runs further than this between two of its cells. A
+# branch of 28 absorb and mid-spine registers hung on a 114 um wire into a
+# BUFx4, at 52 ps of slew, and a route 6.6 fF longer made that branch 11 ps
+# later and took the spread of clk from 21.5 to 35.3 ps.
+set clock_buffer_distance 80
 set ram_clock_pin clk
 set ram_clock_buffer BUFx12f_ASAP7_75t_SL
 set setup_margin 5
