@@ -123,6 +123,7 @@ set slvt_swap_slack 60.0
 set place_density 0.60
 set place_seed 1
 set input_buffer BUFx2_ASAP7_75t_R
+set output_buffer BUFx4_ASAP7_75t_R
 
 # clock tree
 # The tree builder takes each tile's insertion delay from its view, so the

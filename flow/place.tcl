@@ -40,6 +40,40 @@ if {[info exists input_buffer]} {
   puts "place: $buffered inputs buffered"
 }
 
+# A buffer at each output driven by logic that also feeds the level's own
+# registers. The integrator's load on the port then stays off those inner
+# paths: the timing view times them with the port at its largest load, and
+# frst_n's setup at fclk read 182 ps longer there than in the layout, through
+# hreadyout into the response register. Outputs straight from a register
+# are left alone. At the top that buffers 279 outputs, since the digest
+# outputs come from the registers' QN through an inverter.
+if {[info exists output_buffer]} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $output_buffer]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set inner 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr inner } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$inner == 0 || $driver eq "" || [[$driver getMaster] isSequential]} continue
+    set buffer [odb::dbInst_create $block $buffer_master output_buffer_$buffered]
+    set port_net [odb::dbNet_create $block output_net_$buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    lassign [pin_centre [$bterm getName]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "place: [$bterm getName] buffered apart from its $inner inner loads"
+    incr buffered
+  }
+  puts "place: $buffered outputs buffered"
+}
+
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 estimate_parasitics -placement
 repair_electrical
