@@ -12,6 +12,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/proofs.mk
 
 # Synthesis
 synth: synth-tile synth-top
@@ -106,6 +107,7 @@ ci-layout:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
 	$(MAKE) lint lint-bad
+	$(MAKE) proofs proofs-bad
 	$(MAKE) unit
 	$(MAKE) check-floorplan-bad
 	$(MAKE) ci-flow

@@ -104,6 +104,16 @@ reader samples it at the edges where it holds its true value, and the load
 condition of ``u_store.current_tag_q``, a register that nothing reads. The
 draw changes with the reworked stream-port RTL, so the next run is CI's.
 
+Correction, from the proofs of ``make proofs`` (``tests/proofs/``): that
+reason for 91 was wrong as written. ``return_tag_q`` does take
+``current_tag_q`` on right reads, but that value reaches only
+``land_tag_q``, and ``staged_tag_q`` takes ``land_tag_q`` only on left
+landings, whose tag came from the head node. Both survivors are now proved
+equal to the original at the ports of their module (``mkl_sched`` by
+k-induction with four lemmas, ``mkl_store`` by signal correspondence and
+PDR, both unbounded, from a start of zeros with the reset free), and each
+proof fails on a bad copy that changes the ports.
+
 Tile, ``signoff_tile_03`` and ``signoff_tile_04``
 -------------------------------------------------
 
