@@ -75,7 +75,10 @@ sources:
 # CI
 # The source checks of each level run beside the layout: sign-off's lock, design, bench, coverage and
 # mutants at both levels, and the flow at full size through detailed routing with the early checks, the
-# floorplan and scan check, the bad cases of our own checks, and equivalence of each level's last netlist.
+# floorplan and scan check, the bad cases of our own checks, equivalence of each level's last netlist, and
+# sign-off's structure check of each final netlist. That netlist is written from the DEF, where an inner net
+# can carry a port's name: the layout tool's own netlist renames it, and equivalence passed on that, while
+# the netlist from the DEF tied 278 output ports to inner nets (structure and equivalence failed in sign-off).
 CI_DIR = build/ci
 
 .PHONY: ci ci-sources-tile ci-sources-top ci-layout
@@ -117,3 +120,5 @@ ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv-tile EQUIV_TILE=build/mkl_tile/final.v
 	$(MAKE) equiv-top EQUIV_TOP=build/mkl_top/final.v
+	$(SIGNOFF) signoff/mkl_tile.toml --only structure --out $(CI_DIR)/structure_mkl_tile -j $(SIGNOFF_CORES)
+	$(SIGNOFF) signoff/mkl_top.toml --only structure --out $(CI_DIR)/structure_mkl_top -j $(SIGNOFF_CORES)

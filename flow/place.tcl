@@ -60,11 +60,17 @@ if {[info exists output_buffer]} {
       if {[$iterm isInputSignal]} { incr inner } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$inner == 0 || $driver eq "" || [[$driver getMaster] isSequential]} continue
+    # The port keeps its net and its name, and the logic moves to a new net.
+    # Moved the other way, the inner net kept the port's name, which the
+    # netlist then tied to the port itself.
+    set inner_net [odb::dbNet_create $block output_net_$buffered]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
     set buffer [odb::dbInst_create $block $buffer_master output_buffer_$buffered]
-    set port_net [odb::dbNet_create $block output_net_$buffered]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    $bterm connect $port_net
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
     lassign [pin_centre [$bterm getName]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -42,7 +42,7 @@ proc add_fast_scene {} {
 }
 
 # The clock tree is balanced in SLVT and keeps it. Its buffers have the most
-# slack of all, so they went first, and a top whose tree lost 94 of its 430
+# slack of all, so they went first, and a top whose tree lost 94 of its 510
 # buffers to LVT had one branch of 8 registers 33 ps late.
 proc on_clock_net {inst} {
   foreach iterm [$inst getITerms] {
