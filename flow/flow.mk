@@ -184,7 +184,7 @@ check-floorplan: build/mkl_tile/place.def build/mkl_top/place.def
 check-floorplan-bad:
 	@python3 scripts/check_floorplan.py --level mkl_tile --def tests/cases/floorplan_bad/mkl_tile.def \
 	    --settings tests/cases/floorplan_bad/mkl_tile.tcl | grep -E "^FAIL|failed$$" \
-	  | tee /dev/stderr | grep -qE "^check_floorplan mkl_tile: [1-9][0-9]* failed$$" \
+	  | tee -a /dev/stderr | grep -qE "^check_floorplan mkl_tile: [1-9][0-9]* failed$$" \
 	  && echo "check_floorplan: the bad case fails, as it must" \
 	  || { echo "check_floorplan: the bad case did not fail"; exit 1; }
 
