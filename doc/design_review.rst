@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and got only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second review
 of the plan added cases C1 to C5, D1 onwards are faults found while the
-specification was written, and H1 and H2 were found while the hand-off was
-built. The table keeps the result. Bench runs are named
+specification was written, H1 and H2 were found while the hand-off was
+built, and L1 onwards in the closure of the layouts and in release 1.1. The table keeps the result. Bench runs are named
 by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
 
 .. list-table::
@@ -95,7 +95,10 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
        spine, SLVT repeaters, and a trial route of one broadcast bit.
      - runs ``top_place_05`` (SP to P_in +55 ps at placement) and
        ``top_route_01`` (-36 ps after routing, on the routed tile's views);
-       still open, see ``runs/top_route.rst``
+       closed in ``release_1.0``: the top's sign-off setup slack is
+       +31.0 ps with its worst path in the column writer, and flat timing
+       over the top and its twelve tiles, where the broadcast paths end,
+       +12.3 ps
    * - R10
      - A 72 um spine has too few M7 tracks for the 1,152 ring wires below
        SP and the 1,800 wires between rows 1 and 2.
@@ -200,7 +203,93 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
        with its own timing on sign-off's parasitics for a sample of every
        interface's ports, and passes at both levels (worst 0.07 ps at the
        tile, 0.71 ps at the top). The flow's views, which the top's
-       sign-off read, fail the same test (``make check-flow-views``) by up
-       to 3 ps at the tile, which flat timing covers.
+       sign-off read in release 1.0, failed the same test by up to 3 ps at
+       the tile, which flat timing covered; see L7.
      - runs ``views_01``, ``views_02`` and ``release_1.0``, and the bad
        cases ``make check-views-bad`` and ``make handoff-views-bad``
+   * - L1
+     - The GDS merge wrote the SRAMs' LEF abstracts into the top's GDS as
+       drawn metal, so the DRC deck read pin and obstruction shapes as
+       wires and failed the top on them.
+     - serious
+     - ``flow/stream.py`` writes each cell that has no layout (the kit's
+       SRAMs) as an empty cell, so sign-off takes it as a black box drawn
+       as its LEF pins, and writes the GDS without time stamps.
+     - runs ``top_decks_01`` (commit ``f9e8234``) and ``release_1.0``
+       (DRC clean); ``runs/top_route_09.rst``
+   * - L2
+     - Each SRAM clock pin hung on a BUFx4 of its own, which took 58.7 ps
+       with a 79 ps slew at SS, so the SRAMs were clocked 32 ps after the
+       registers' mean and the spread of all ``clk`` sinks was 50.3 ps.
+     - serious
+     - The SRAMs' own clock buffers are BUFx12f, the leaf buffers' size
+       (commit ``7ef3471``).
+     - run ``top_timing_01`` on ``top_route_09``: spread 21.5 ps at SS
+       (``check-clock``); ``runs/top_route_09.rst``
+   * - L3
+     - The RTL was not linted at closure, so unused signals, width
+       mismatches and dead code could stand unseen.
+     - minor
+     - ``make lint`` runs every lint class of the simulator on both
+       levels and fails on a message without a written waiver or a waiver
+       that matches nothing. It found no fault: 26 messages stand with their
+       reasons, and one width mismatch in the column memory was fixed with
+       byte-identical netlists (commit ``4c3e3af``).
+     - ``make lint`` and its two bad cases in CI; ``tools/lint_report.rst``
+   * - L4
+     - Two mutants of the top's control logic survived sign-off's draw (3,
+       ``more_blocks`` of context 7 inverted; 91, the load condition of
+       ``u_store.current_tag_q``), and the run record claimed without a run
+       that they change no port, with a wrong reason for 91.
+     - minor
+     - None needed in the design. Both are proved equal to the original at
+       the ports of their module by unbounded proofs (k-induction with four
+       lemmas for ``mkl_sched``, signal correspondence and PDR for
+       ``mkl_store``), and each proof fails on a copy that changes the
+       ports. The reason for 91 is corrected in ``runs/signoff_runs.rst``.
+     - ``make proofs`` and ``make proofs-bad`` in CI (``tests/proofs/``)
+   * - L5
+     - The four-state check's bad case (no reset on the digest FIFO's valid
+       flop) failed by a stalled tree, never by an X on a control output,
+       so it did not show that the check catches what it is for.
+     - minor
+     - A second bad case takes the reset off the flop that drives
+       ``hresp``, which is then X in 8 samples while the tree finishes.
+       The check names its cause, and each bad case must fail for its own.
+     - ``make check-xprop-bad`` in CI (commit ``403f3ff``)
+   * - L6
+     - One branch of the top's clock tree, 28 absorb and mid-spine
+       registers on a 114 um leg into a BUFx4, moved 11 ps on a 6.6 fF
+       longer route and took the spread of all ``clk`` sinks to 35.3 ps
+       (limit 34). On the top synthesized for the new tile views, the SLVT
+       limit had also swapped 94 tree buffers to LVT (spread 44.8 ps).
+     - serious
+     - The tree builder buffers every leg past 80 um, and the SLVT limit
+       never swaps a cell on a clock net (commits ``0090c64``, ``9fbdbf1``).
+     - ``check-clock`` on sign-off's parasitics, worst of SS and FF:
+       26.4 ps with a hold margin of 5 ps and 27.3 ps with 10 ps
+       (``top_route_14``, ``top_route_15``), where the branch moved 2.1 ps;
+       ``runs/top_route_12.rst``
+   * - L7
+     - The top was synthesized, laid out and signed off on tile views
+       timed on the layout tool's own extraction, 1.0 to 3.0 ps off the
+       tile's timing on sign-off's parasitics, while the integrator gets
+       views on sign-off's parasitics.
+     - serious
+     - The tile's views are written on the parasitics of a run of
+       sign-off's extraction, so the top reads the delivered views, and
+       ``make handoff`` stops if the two differ. The flow's views on its
+       own extraction, and their check, are gone (commit ``d002d27``).
+     - run ``release_1.1`` attempt 1: the tile's views equal the hand-off
+       views of ``release_1.0`` byte for byte
+   * - L8
+     - The output buffers that keep the port load off inner paths left
+       the inner net with the port's name in the DEF, so sign-off's
+       netlist tied 278 ports to their buffers' inputs, while the layout
+       tool's netlist, the flow and CI's equivalence proof passed.
+     - serious
+     - The port keeps its net and name, and the logic moves to the new net
+       (commit ``23fefe5``). CI runs sign-off's structure check on each
+       final layout.
+     - ``release_1.1`` attempt 1 (structure, equivalence, RTL and
+       gate-level bench failed), ``signoff_top_05`` on the fixed layout

@@ -32,3 +32,10 @@ top_route_08,mkl_top,final (GDS and views),34.67,0.00,5.49,0,0,11279 um2 cells; 
 top_route_09,mkl_top,final (GDS),25.37,0.00,5.67,0,0,11145 um2 cells; 53% with macros; 21.3% SLVT; SRAM clock buffers BUFx12f
 top_route_10,mkl_top,final (GDS and views),33.76,0.00,7.53,0,0,11281 um2 cells; 53% with macros; 22.0% SLVT; hold margin 10 ps
 top_route_11,mkl_top,final (GDS and views),25.37,0.00,5.67,0,0,11145 um2 cells; 53% with macros; 21.3% SLVT; hold margin 5 again: repeats top_route_09 byte for byte
+top_trial_01,mkl_top,final (GDS),5.56,0.00,-5.06,0,0,on the tile views written on sign-off's parasitics; clk spread 48.1 ps at SS on the layout tool's RC
+top_trial_02,mkl_top,final (GDS),29.66,0.00,6.38,0,0,clock legs at most 80 um; 94 tree buffers swapped to LVT; clk spread 44.8 ps
+top_trial_03,mkl_top,final (GDS),29.63,0.00,9.22,0,0,as top_trial_02 with a hold margin of 10 ps; clk spread 44.6 ps
+top_route_12,mkl_top,final (GDS),23.27,0.00,5.37,0,0,11408 um2 cells; 53% with macros; 21.9% SLVT; tree kept in SLVT; 279 output buffers; clk spread 20.5 ps (sign-off RC)
+top_route_13,mkl_top,final (GDS),33.51,0.00,8.59,0,0,11688 um2 cells; as top_route_12 with a hold margin of 10 ps; clk spread 15.3 ps (sign-off RC)
+top_route_14,mkl_top,final (GDS),8.26,0.00,5.56,0,0,11003 um2 cells; 53% with macros; 22.0% SLVT; output buffers keep the ports' nets; clk spread 22.2/26.4 ps at SS/FF (sign-off RC)
+top_route_15,mkl_top,final (GDS),19.71,0.00,7.94,0,0,10802 um2 cells; as top_route_14 with a hold margin of 10 ps; clk spread 25.2/27.3 ps (sign-off RC)
