@@ -54,9 +54,11 @@ that name ``-through`` or ``-to`` points, as the layout tool warns. How far
 they lie from the block's own timing on its parasitics is given under Timing
 views against the layout.
 
-These views are not the ones that the flow wrote for the top's layout and
-sign-off (``build/LEVEL/views``). Those time the layout on the layout tool's
-own extraction, and the top's sign-off read the tile through them.
+Since commit ``d002d27`` the tile's views that the top's synthesis, layout
+and sign-off read (``build/mkl_tile/views``) are written the same way, on
+the parasitics of a run of sign-off's extraction, and ``make handoff`` stops
+if the tile's hand-off views differ from them. Release 1.0's top was still
+built on views timed on the layout tool's own extraction.
 
 The project's SDC files hold both modes, chosen by ``SIGNOFF_MODE``, and
 count the port budgets from the mean clock arrival at the block's registers
@@ -335,10 +337,17 @@ mkl_tile  60       ``bcast_in[0]`` hold at SS, -0.07 ps (71.35 against 71.42)
 mkl_top   100      ``hreadyout`` earliest arrival at FF, -0.71 ps (-0.6%)
 ========  =======  ==========================================================
 
-So the views can be used as they are for the sampled ports. The sample
-leaves out ``frst_n``, ``rst_n`` and the scan ports, so the exceptions that
-the top's model drops (those with ``-through`` or ``-to``) are not
-exercised, and TT, other input slews and other loads were not compared.
+So the views can be used as they are for the sampled ports. That sample
+left out the resets, the scan ports and TT. It now holds them (recovery of
+``rst_n`` and ``frst_n`` at ``clk``, setup of ``frst_n`` at ``fclk``, scan
+inputs and outputs of both levels, at SS, TT and FF). On release 1.0's views
+the tile passes with 114 figures (worst 0.58 ps), and the top fails on one
+port: ``frst_n``'s setup at ``fclk`` reads 452.8 ps in the view against
+270.4 ps on the layout at SS, because ``hreadyout`` also feeds the response
+register and the view times that path with the port at its largest load.
+Since commit ``23fefe5`` such outputs have a buffer of their own at the
+port. ``scan_en`` is held at 0 in the functional mode and has no path in
+either source, and other input slews and loads were not compared.
 
 Two causes kept the earlier views off, and both are gone from the hand-off.
 The layout tool's own extraction makes the top's clock tree 5.5 to 8.7 ps
@@ -351,12 +360,13 @@ the safe side (``col_ready``'s earliest arrival early, ``dig_ready``'s hold
 and the AHB inputs' setup long), and ``frst_n``'s setup by 50 ps, so the
 hand-off views are written with that timing off.
 
-The flow's own views, on which the top was laid out and signed off, keep
-both, and ``make check-flow-views`` fails on them. Its largest differences
-at the tile are those of the ring outputs (``sbox_out``, ``digest_out``),
-whose latest and earliest arrivals come 1.0 to 3.0 ps late. That is
+Release 1.0's top was laid out and signed off on the flow's own views,
+which kept both causes and failed the comparison. Their largest differences
+at the tile were those of the ring outputs (``sbox_out``, ``digest_out``),
+whose latest and earliest arrivals came 1.0 to 3.0 ps late. That is
 pessimistic for the top's setup and optimistic for its hold, which flat
-timing over the top and its tiles covers (``flat_08``, hold +5.3 ps).
+timing over the top and its tiles covered (``flat_08``, hold +5.3 ps).
+Those views are no longer written.
 
 Registers
 ---------
@@ -369,17 +379,26 @@ Open items
 
 The figures below are those of release 1.0 (``runs/release_1_0.rst``),
 which signed off both levels with the release bars and wrote the hand-off
-folders from a clean checkout of commit ``c9b1ce5``.
+folders from a clean checkout of commit ``c9b1ce5``. Release 1.1, which
+brings the changes below to a release, is not made yet
+(``runs/release_1_1.rst``).
 
-* The top's clock tree has one fragile branch. 28 absorb and mid-spine
-  registers hang on five buffers fed over a long wire, and when that wire
+* Release 1.0's top has one fragile clock branch. 28 absorb and mid-spine
+  registers hang on five buffers fed over a 114 um wire, and when that wire
   routed 6.6 fF longer (``top_route_10``) the spread of all ``clk`` sinks
-  rose from 21.5 to 35.3 ps. The delivered layout has 21.5 ps.
-* The flow's own views, through which the top's sign-off read the tile,
-  fail the views' comparison (``make check-flow-views``). The tile's ring
-  outputs come 1.0 to 3.0 ps late there, which flat timing over the top and
-  its tiles covers. The hand-off views pass.
-* The views' comparison samples no reset or scan port and no TT corner.
+  rose from 21.5 to 35.3 ps. The delivered layout has 21.5 ps. The tree of
+  the current flow buffers every leg past 80 um (``runs/top_route_12.rst``).
+* Release 1.0's top read the tile through views on the layout tool's own
+  extraction, whose ring outputs come 1.0 to 3.0 ps late; flat timing over
+  the top and its tiles covers them. The current flow reads the delivered
+  views.
+* In release 1.0's top view, ``frst_n``'s setup at ``fclk`` is 182 ps
+  longer than the layout's (pessimistic), through ``hreadyout``.
+* On the current top (``top_route_14``), flat timing over the top and its
+  tiles misses hold by 1.9 ps at FF on ``col_data[8]``, whose budget the
+  flat run counts from a register nearest the mean over all registers,
+  the tiles' included. The tiles' clock pins come 14.7 ps before the top's
+  registers at FF. Release 1.1 waits for that to be balanced.
 * Every figure that rests on the SRAMs' typical-only view is an estimate,
   and so are the SRAMs' share of the power and drop. The SRAMs' layout is
   not in the GDS.
