@@ -100,6 +100,54 @@ if {[llength $ram_clocks] > 0} {
   global_connect
 }
 
+# Tile clock pins one cell later
+# The tree builder balances each tile's clock pin against the insertion
+# delay that the tile's view gives at the slow corner. The tiles' own trees
+# are mostly cells, and the top's branches are mostly wire, so the tiles'
+# registers came ahead of the top's by 6.3 ps at SS and by 14.6 ps at FF
+# (top_route_14 timed flat on sign-off's parasitics). The flat design's
+# port budgets count from the mean over all registers, the tiles' included,
+# and the top's own from its registers alone: a col_data input that met
+# hold by 8.3 ps at the top missed it by 1.9 ps flat. One buffer in front
+# of each tile's clock pin, after the tree's last buffer, delays the tile's
+# registers by 16.8 ps at SS and 9.7 ps at FF (measured on that layout by
+# sta). On top_route_16 they then come 13.4 ps after the top's at SS and
+# 4.1 ps before them at FF, and flat hold is +5.2 ps.
+if {[info exists tile_clock_cell]} {
+  set delay_master [[ord::get_db] findMaster $tile_clock_cell]
+  set units [$block getDbUnitsPerMicron]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    set iterm [$inst findITerm $tile_clock_pin]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { error "cts: [plain_name $inst]/$tile_clock_pin has no driver" }
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$driver getLocation] dx dy
+    set buffer [odb::dbInst_create $block $delay_master tile_clock_buffer_$index]
+    set tile_net [odb::dbNet_create $block tile_clock_$index]
+    $tile_net setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $tile_net
+    $iterm connect $tile_net
+    # beside the buffer that drove the pin; detailed placement takes it to a legal site
+    $buffer setLocation $dx $dy
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+    puts [format "cts: %s/%s behind tile_clock_buffer_%d beside %s, %.1f um from the pin" [plain_name $inst] \
+      $tile_clock_pin $index [plain_name $driver] [expr {(abs($dx - $px) + abs($dy - $py)) / double($units)}]]
+    incr index
+  }
+  global_connect
+}
+
 # Port budgets follow the tree: the SDC is read again with the tree built,
 # so that port delays count from the registers' mean arrival.
 set ::clock_tree_built 1

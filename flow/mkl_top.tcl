@@ -138,6 +138,9 @@ set clock_max_skew 20
 # later and took the spread of clk from 21.5 to 35.3 ps.
 set clock_buffer_distance 80
 set ram_clock_pin clk
+# One buffer before each tile's clock pin, after the tree (see flow/cts.tcl)
+set tile_clock_pin clk
+set tile_clock_cell BUFx3_ASAP7_75t_SL
 set ram_clock_buffer BUFx12f_ASAP7_75t_SL
 set setup_margin 5
 # SP is SLVT, since both spine segments start or end there.
