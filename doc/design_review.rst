@@ -293,3 +293,14 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
        final layout.
      - ``release_1.1`` attempt 1 (structure, equivalence, RTL and
        gate-level bench failed), ``signoff_top_05`` on the fixed layout
+   * - L9
+     - The tree builder balanced the tiles' clock pins at SS, and their
+       registers came 14.6 ps before the top's at FF. Flat timing counts
+       the port budgets from the mean over all registers, so an input
+       that met hold at the top by 8.3 ps missed it flat by 1.9 ps.
+     - moderate
+     - One BUFx3 in SLVT in front of each tile's clock pin, after the
+       tree (commit ``354e9e1``): the tiles now come 13.4 ps after the top
+       registers at SS and 4.1 ps before them at FF.
+     - own flat timing check on ``top_route_16``, hold +5.2 ps;
+       ``runs/top_route_16.rst``

@@ -39,3 +39,5 @@ top_route_12,mkl_top,final (GDS),23.27,0.00,5.37,0,0,11408 um2 cells; 53% with m
 top_route_13,mkl_top,final (GDS),33.51,0.00,8.59,0,0,11688 um2 cells; as top_route_12 with a hold margin of 10 ps; clk spread 15.3 ps (sign-off RC)
 top_route_14,mkl_top,final (GDS),8.26,0.00,5.56,0,0,11003 um2 cells; 53% with macros; 22.0% SLVT; output buffers keep the ports' nets; clk spread 22.2/26.4 ps at SS/FF (sign-off RC)
 top_route_15,mkl_top,final (GDS),19.71,0.00,7.94,0,0,10802 um2 cells; as top_route_14 with a hold margin of 10 ps; clk spread 25.2/27.3 ps (sign-off RC)
+top_route_16,mkl_top,final (GDS),18.74,0.00,5.50,0,0,as top_route_14 with a BUFx3 in SLVT in front of each tile's clock pin; 22.0% SLVT; clk spread 29.4/18.4 ps at SS/FF (sign-off RC); flat hold +5.2 ps
+top_route_17,mkl_top,final (GDS),13.11,0.00,9.29,0,0,as top_route_16 with a hold margin of 10 ps; 22.0% SLVT; clk spread 30.2/16.6 ps at SS/FF (sign-off RC)

@@ -17,16 +17,16 @@ mkl_tile,wire_length_um,158419
 mkl_top,bench_cycles_per_permutation,16
 mkl_top,bench_cycles_per_permutation_long,16
 mkl_top,bench_cycles_per_permutation_tree,20.025
-mkl_top,cell_area_um2,10817.7
+mkl_top,cell_area_um2,10610.4
 mkl_top,core_area_um2,166779
 mkl_top,die_area_um2,169041
 mkl_top,excepted_endpoints,654
 mkl_top,exceptions,11
-mkl_top,hold_slack_ns,0.005295
+mkl_top,hold_slack_ns,0.005162
 mkl_top,max_delays_ns,13.18
 mkl_top,period_ns,0.68
-mkl_top,power_mw,448.851
-mkl_top,setup_slack_ns,0.032406
-mkl_top,synth_cells,36906
+mkl_top,power_mw,449.461
+mkl_top,setup_slack_ns,0.029862
+mkl_top,synth_cells,36924
 mkl_top,timed_endpoints,73686
-mkl_top,wire_length_um,1.85215e+06
+mkl_top,wire_length_um,1.84424e+06
