@@ -156,23 +156,27 @@ The block builds its own clock trees from its ``clk`` and ``fclk`` pins, and
 the tile clocks are gated inside it. Because the port budgets count from the
 mean clock arrival at the block's registers, the accelerator's clock at the
 commit unit must be aligned with that arrival rather than with the clock pin.
-The mean arrival at the registers, from each clock pin, in ``release_1.0``:
+The mean arrival at the registers, from each clock pin, in ``release_1.1``
+(sign-off's clocks figures; release 1.0's were 404, 313 and 265 ps for
+``clk``):
 
 =======  ========  ========  ========
 clock    SS        TT        FF
 =======  ========  ========  ========
-clk      404 ps    313 ps    265 ps
-fclk     79.3 ps   60.7 ps   51.1 ps
+clk      349 ps    275 ps    236 ps
+fclk     79.3 ps   60.5 ps   50.8 ps
 =======  ========  ========  ========
 
 The hand-off timing views carry the insertion of their clock pins
 (``min_clock_tree_path`` and ``max_clock_tree_path``). For ``clk`` rising
-at a 20 ps transition these are 361.8 and 398.5 ps at SS, 283.6 and
-315.0 ps at TT, and 240.4 and 271.0 ps at FF, so a tree builder that reads
+at a 20 ps transition these are 312.6 and 358.6 ps at SS, 249.2 and
+277.8 ps at TT, and 213.5 and 242.2 ps at FF in ``release_1.1``'s views, so
+a tree builder that reads
 them balances the four copies' ``clk`` pins against the commit unit's
-registers with the right offset. Inside the block, the registers' ``clk``
-arrivals span 21.1 ps at SS and the tiles' clock pins come 5.5 ps before
-their mean (``make check-clock``).
+registers with the right offset. Inside the block, the arrivals at all
+``clk`` sinks span 29.4 ps at SS and 18.4 ps at FF (``make check-clock`` in
+``release_1.1``), and the tiles' registers come 13.4 ps after the top's
+registers' mean at SS and 4.1 ps before it at FF (``runs/top_route_16.rst``).
 
 =========  ======  ============  ============================  ================
 reset      active  assertion     deassertion                   minimum low
@@ -289,9 +293,9 @@ each net, with the ``VSS`` straps centred at 5.08 + 16.20 k um and the
 and pitch run east to west beneath them.
 
 At the sustained workload of the bench (a full ring, at TT, the sign-off
-command's power corner) the block takes 448.9 mW, of which its twelve
-tiles and twelve SRAMs take 367.8 mW, its clock tree 11.3 mW and leakage
-1.8 mW (``release_1.0``), so four copies take about 1.8 W.
+command's power corner) the block takes 449.5 mW, of which its twelve
+tiles and twelve SRAMs take 367.8 mW, its clock tree 11.6 mW and leakage
+1.8 mW (``release_1.1``), so four copies take about 1.8 W.
 
 The block's static drop budget is 2.5% per rail, 2.0% in the top's grid and
 0.5% in each tile's. The top's share is counted from the accelerator's bumps,
@@ -346,8 +350,12 @@ port: ``frst_n``'s setup at ``fclk`` reads 452.8 ps in the view against
 270.4 ps on the layout at SS, because ``hreadyout`` also feeds the response
 register and the view times that path with the port at its largest load.
 Since commit ``23fefe5`` such outputs have a buffer of their own at the
-port. ``scan_en`` is held at 0 in the functional mode and has no path in
-either source, and other input slews and loads were not compared.
+port. In ``release_1.1`` both levels pass on the widened sample: the tile
+with 114 figures (worst ``scan_out[7]`` at SS, -0.58 ps) and the top with
+204 (worst ``hreadyout`` at FF, +0.41 ps), ``frst_n``'s setup at ``fclk``
+within 0.13 ps at every corner. ``scan_en`` is held at 0 in the functional
+mode and has no path in either source, and other input slews and loads were
+not compared.
 
 Two causes kept the earlier views off, and both are gone from the hand-off.
 The layout tool's own extraction makes the top's clock tree 5.5 to 8.7 ps
@@ -377,28 +385,16 @@ its responses and the start handshake are given in :doc:`interface`.
 Open items
 ----------
 
-The figures below are those of release 1.0 (``runs/release_1_0.rst``),
-which signed off both levels with the release bars and wrote the hand-off
-folders from a clean checkout of commit ``c9b1ce5``. Release 1.1, which
-brings the changes below to a release, is not made yet
-(``runs/release_1_1.rst``).
+The figures in these notes are those of release 1.1
+(``runs/release_1_1.rst``), which signed off both levels with the release
+bars and wrote the hand-off folders from a clean checkout of commit
+``c7e070e``, unless a line names release 1.0 (commit ``c9b1ce5``,
+``runs/release_1_0.rst``).
 
-* Release 1.0's top has one fragile clock branch. 28 absorb and mid-spine
-  registers hang on five buffers fed over a 114 um wire, and when that wire
-  routed 6.6 fF longer (``top_route_10``) the spread of all ``clk`` sinks
-  rose from 21.5 to 35.3 ps. The delivered layout has 21.5 ps. The tree of
-  the current flow buffers every leg past 80 um (``runs/top_route_12.rst``).
-* Release 1.0's top read the tile through views on the layout tool's own
-  extraction, whose ring outputs come 1.0 to 3.0 ps late; flat timing over
-  the top and its tiles covers them. The current flow reads the delivered
-  views.
-* In release 1.0's top view, ``frst_n``'s setup at ``fclk`` is 182 ps
-  longer than the layout's (pessimistic), through ``hreadyout``.
-* On the current top (``top_route_14``), flat timing over the top and its
-  tiles misses hold by 1.9 ps at FF on ``col_data[8]``, whose budget the
-  flat run counts from a register nearest the mean over all registers,
-  the tiles' included. The tiles' clock pins come 14.7 ps before the top's
-  registers at FF. Release 1.1 waits for that to be balanced.
+* The spread of all ``clk`` sinks is 29.4 ps at SS against the clock
+  check's 34 ps. The tiles are the latest sinks there, 14.6 ps apart among
+  themselves as the tree builder balanced them; one tile clock buffer chosen
+  tile by tile would narrow that, and is not done.
 * Every figure that rests on the SRAMs' typical-only view is an estimate,
   and so are the SRAMs' share of the power and drop. The SRAMs' layout is
   not in the GDS.
