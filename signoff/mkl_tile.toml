@@ -10,6 +10,16 @@ synth = "$layout/mkl_tile/synth/mkl_tile.v"
 def = "$layout/mkl_tile/final.def"
 gds = "$layout/mkl_tile/final.gds"
 
+# Power is averaged over the steady window that the bench's cycles_per_permutation figure counts. The workload
+# run (test=workload, seed=1) repeats exactly; its note for case workload_short gives that window as cycles 166
+# to 4698 from the first beat, and with +verbose its digest notes put the first beat at clk cycle 154 (the root,
+# 6388 cycles later, at 6542; the last leaf at 5492, 640 cycles after the window's end). The window is thus
+# clk cycles 320 to 4852, and clk's rising edge n falls at 1.263 + (n - 1) * 0.680 ns in that run, so the two
+# times below are the rising edges that open cycle 320 and cycle 4852 (4532 cycles, 3081.76 ns).
+[power]
+from_ns = 218.183
+to_ns = 3299.943
+
 # Port budgets: the tile's share of the spine segments (SP to P_in, P_out to SP)
 [[timing.port]]
 name = "clk"

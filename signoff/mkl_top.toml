@@ -4,11 +4,23 @@ design = "designs/mkl_top.json"
 # A frozen copy of the layouts can be judged with -D layout=DIR, while the flow rebuilds build/.
 [vars]
 layout = "build"
+# The tile's own sign-off, whose power each tile counts with
+tile_run = "build/signoff/mkl_tile"
 
 [files]
 synth = "$layout/mkl_top/synth/mkl_top.v"
 def = "$layout/mkl_top/final.def"
 gds = "$layout/mkl_top/final.gds"
+
+# Power is averaged over the steady window that the bench's cycles_per_permutation figure counts. The workload
+# run (test=workload, seed=1) repeats exactly; its note for case workload_short gives that window as cycles 166
+# to 4698 from the first beat, and with +verbose its digest notes put the first beat at clk cycle 154 (the root,
+# 6388 cycles later, at 6542; the last leaf at 5492, 640 cycles after the window's end). The window is thus
+# clk cycles 320 to 4852, and clk's rising edge n falls at 1.263 + (n - 1) * 0.680 ns in that run, so the two
+# times below are the rising edges that open cycle 320 and cycle 4852 (4532 cycles, 3081.76 ns).
+[power]
+from_ns = 218.183
+to_ns = 3299.943
 
 # Port budgets beside the specification's
 [[timing.port]]
@@ -97,6 +109,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "mkl_tile"
 lef = "$layout/mkl_tile/views/mkl_tile.lef"
 gds = "$layout/mkl_tile/final.gds"
+report = "$tile_run/report.json"
 lib = { slow = "$layout/mkl_tile/views/mkl_tile_ss.lib", typical = "$layout/mkl_tile/views/mkl_tile_tt.lib", fast = "$layout/mkl_tile/views/mkl_tile_ff.lib" }
 
 # Structure
