@@ -29,17 +29,36 @@ if {[info exists slvt_registers]} {
 # SRAM clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers. They come off the clock now and go onto the
-# register tree's nearest leaf once it is built.
+# register tree's nearest leaf once it is built. An SRAM whose wrapper gates
+# its clock keeps its gate: the gate's clock pin comes off instead, and the
+# gate then takes the place of the SRAM's own buffer.
+proc ram_clock_gate {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
 set ram_clocks {}
 if {[info exists ram_clock_pin]} {
+  set gated 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [$master getName] eq $tile_master} continue
     set iterm [$inst findITerm $ram_clock_pin]
-    lappend ram_clocks $iterm
+    set gate [ram_clock_gate $iterm]
+    set pin_box [$iterm getBBox]
+    if {$gate ne ""} {
+      set iterm [$gate findITerm CLK]
+      incr gated
+    }
+    lappend ram_clocks [list $iterm $gate $pin_box]
     $iterm disconnect
   }
-  puts "cts: [llength $ram_clocks] SRAM clock pins off the tree"
+  puts "cts: [llength $ram_clocks] SRAM clock pins off the tree, $gated of them behind their clock gates"
 }
 
 # tree
@@ -70,8 +89,8 @@ if {[llength $ram_clocks] > 0} {
   }
   set ram_buffer [[ord::get_db] findMaster $ram_clock_buffer]
   set index 0
-  foreach iterm $ram_clocks {
-    set box [$iterm getBBox]
+  foreach ram $ram_clocks {
+    lassign $ram iterm gate box
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -84,6 +103,21 @@ if {[llength $ram_clocks] > 0} {
     set feed ""
     foreach driver [$leaf_net getITerms] {
       if {[$driver isOutputSignal]} { set feed [[[$driver getInst] findITerm A] getNet] }
+    }
+    if {$gate ne ""} {
+      # The gate, in the cell that drives the SRAM's clock pin as the buffer did,
+      # moves beside the leaf buffer and hangs on the same net.
+      set touched [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      $gate swapMaster [[ord::get_db] findMaster $ram_clock_gate_cell]
+      $gate setDoNotTouch $touched
+      $gate setLocation $lx $ly
+      $gate setPlacementStatus PLACED
+      $iterm connect $feed
+      [[$gate findITerm GCLK] getNet] setSigType CLOCK
+      puts [format "cts: %s/CLK (%s) beside %s, %.1f um from its register" [plain_name $gate] $ram_clock_gate_cell \
+        [plain_name $leaf_net] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+      continue
     }
     set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$index]
     $buffer setLocation $lx $ly

@@ -142,6 +142,10 @@ set ram_clock_pin clk
 set tile_clock_pin clk
 set tile_clock_cell BUFx3_ASAP7_75t_SL
 set ram_clock_buffer BUFx12f_ASAP7_75t_SL
+# The SRAMs' clock gates take the buffer's place: at SS, with an SRAM's clock
+# pin (25 fF) and a few um of wire, ICGx8DC in SLVT is within 3 ps of
+# BUFx12f, where ICGx4 would be 20 ps later than the registers beside it.
+set ram_clock_gate_cell ICGx8DC_ASAP7_75t_SL
 set setup_margin 5
 # SP is SLVT, since both spine segments start or end there.
 set slvt_registers {^u_spine\.sp\[}

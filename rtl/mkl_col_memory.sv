@@ -9,6 +9,7 @@
 module mkl_col_memory (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         tree_start,
   input  logic [10:0]  cfg_col_beats,
   input  logic [4:0]   cfg_tree_log,
@@ -193,6 +194,7 @@ module mkl_col_memory (
     for (genvar lane = 0; lane < 4; lane++) begin : lane_sram
       mkl_sram_256x128 u_sram (
         .clk(clk),
+        .test_enable(scan_en),
         .enable(enable_q[bank][lane]),
         .write(write_q[bank]),
         .address(address_q[bank]),

@@ -1,6 +1,9 @@
-// Column memory SRAM, 256 x 128, read data one cycle after an enabled read
+// Column memory SRAM, 256 x 128, read data one cycle after an enabled read. The macro is
+// clocked only in cycles that read or write it: its view charges each
+// clock edge the same energy whether or not the select is high.
 module mkl_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -8,8 +11,17 @@ module mkl_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  logic macro_clk;
+
+  mkl_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

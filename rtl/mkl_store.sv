@@ -7,6 +7,7 @@
 module mkl_store (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         tree_start,
   input  logic         write_enable,
   input  logic [4:0]   write_level,
@@ -213,6 +214,7 @@ module mkl_store (
   for (genvar lane = 0; lane < 4; lane++) begin : lane_sram
     mkl_sram_256x64 u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .enable(sram_enable),
       .write(write_enable),
       .address(sram_address),

@@ -117,6 +117,7 @@ module mkl_top
   mkl_col_memory u_col_memory (
     .clk            (clk),
     .rst            (rst),
+    .scan_en        (scan_en),
     .tree_start     (tree_start),
     .cfg_col_beats  (cfg_col_beats),
     .cfg_tree_log   (cfg_tree_log),
@@ -151,6 +152,7 @@ module mkl_top
   mkl_store u_store (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .tree_start    (tree_start),
     .write_enable  (write_enable),
     .write_level   (write_level),

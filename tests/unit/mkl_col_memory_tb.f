@@ -1,4 +1,6 @@
 tb/models/fakeram_256x128.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
+rtl/mkl_clock_gate.sv
 rtl/mkl_sram_256x128.sv
 rtl/mkl_col_writer.sv
 rtl/mkl_col_reader.sv

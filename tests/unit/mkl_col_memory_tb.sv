@@ -41,6 +41,7 @@ module mkl_col_memory_tb;
   mkl_col_memory dut (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .tree_start(tree_start),
     .cfg_col_beats(cfg_col_beats),
     .cfg_tree_log(cfg_tree_log),

@@ -31,6 +31,7 @@ module mkl_periphery_tb;
 
   mkl_sram_256x128 u_wide (
     .clk        (clk),
+    .test_enable (1'b0),
     .enable     (enable),
     .write      (write),
     .address    (address),
@@ -40,6 +41,7 @@ module mkl_periphery_tb;
 
   mkl_sram_256x64 u_narrow (
     .clk        (clk),
+    .test_enable (1'b0),
     .enable     (enable),
     .write      (write),
     .address    (address),

@@ -44,6 +44,7 @@ module mkl_store_tb;
   mkl_store dut (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .tree_start(tree_start),
     .write_enable(write_enable),
     .write_level(write_level),
