@@ -247,6 +247,11 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
        lemmas for ``mkl_sched``, signal correspondence and PDR for
        ``mkl_store``), and each proof fails on a copy that changes the
        ports. The reason for 91 is corrected in ``runs/signoff_runs.rst``.
+       Assumption of both proofs: the two copies start from all zeros, with
+       the reset free. ``mkl_store`` has registers without a reset
+       (``current_tag_q``, the queue entries), so the proof of 91 covers a
+       power-up with zeros in them only; a start from any contents equal in
+       both copies is not proved.
      - ``make proofs`` and ``make proofs-bad`` in CI (``tests/proofs/``)
    * - L5
      - The four-state check's bad case (no reset on the digest FIFO's valid
