@@ -27,6 +27,15 @@ repair_hold 0 -allow_setup_violations
 repair_timing -setup
 # again for the delay cells that hold repair added
 repair_electrical
+# Power recovery: cells on paths with slack to spare get smaller, then setup
+# and hold are repaired again to their margins.
+if {[info exists power_recovery]} {
+  repair_timing -recover_power $power_recovery
+  report_corners recovered
+  repair_timing -setup -setup_margin $setup_margin
+  repair_hold $hold_margin
+  repair_electrical
+}
 limit_slvt $slvt_share $slvt_swap_slack
 detailed_placement
 global_route -end_incremental

@@ -94,6 +94,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 15
 set setup_margin 5
+set power_recovery 100
 
 # hold
 # Every input carries a hold check from a minimum delay of 15 ps against a

@@ -147,6 +147,7 @@ set ram_clock_buffer BUFx12f_ASAP7_75t_SL
 # BUFx12f, where ICGx4 would be 20 ps later than the registers beside it.
 set ram_clock_gate_cell ICGx8DC_ASAP7_75t_SL
 set setup_margin 5
+set power_recovery 100
 # SP is SLVT, since both spine segments start or end there.
 set slvt_registers {^u_spine\.sp\[}
 
