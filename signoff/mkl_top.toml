@@ -22,6 +22,12 @@ gds = "$layout/mkl_top/final.gds"
 from_ns = 218.183
 to_ns = 3299.943
 
+# Release 1.2: the top with its tiles at most 90% of release 1.1's power at
+# this window, 0.9 x 515.92 mW (runs/power_window.rst)
+[[goal]]
+figure = "power_mw"
+max = 464.33
+
 # Port budgets beside the specification's
 [[timing.port]]
 name = "clk"
