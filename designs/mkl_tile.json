@@ -28,6 +28,7 @@
       "rtl/mkl_col_reader.sv",
       "rtl/mkl_col_writer.sv",
       "rtl/mkl_dig_fifo.sv",
+      "rtl/mkl_gated_register.sv",
       "rtl/mkl_reset_sync.sv",
       "rtl/mkl_sched.sv",
       "rtl/mkl_sched_context.sv",

@@ -12,6 +12,7 @@
     "rtl/mkl_col_reader.sv",
     "rtl/mkl_col_writer.sv",
     "rtl/mkl_dig_fifo.sv",
+    "rtl/mkl_gated_register.sv",
     "rtl/mkl_inverse.sv",
     "rtl/mkl_mds_group.sv",
     "rtl/mkl_reset_sync.sv",

@@ -10,6 +10,7 @@ module mkl_absorb
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic [RATE_WIDTH-1:0] read_data,
   input  logic [RATE_WIDTH-1:0] node_children,
   input  logic                  node_take,
@@ -46,12 +47,16 @@ module mkl_absorb
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (node_take && write_select[e]) begin
-        children[e] <= node_children;
-      end
-    end
+  // The entries hold in most cycles, so their clocks are gated by the
+  // condition that loads them.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    mkl_gated_register #(.WIDTH(RATE_WIDTH)) u_children (
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (node_take & write_select[e]),
+      .d           (node_children),
+      .q           (children[e])
+    );
   end
 
   always_comb begin

@@ -7,6 +7,7 @@
 module mkl_dig_fifo (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   output logic         can_reserve,
   input  logic         reserve,
   input  logic         push,
@@ -49,6 +50,8 @@ module mkl_dig_fifo (
   logic       ring_read;
   logic       ring_write;
   logic       out_free;
+  logic       out_load;
+  entry_t     out_next;
 
   assign push_entry.digest = push_digest;
   assign push_entry.level = push_level;
@@ -85,19 +88,26 @@ module mkl_dig_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free && skid_valid_q) begin
-      out_q <= skid_q;
-    end else if (out_free && next_valid) begin
-      out_q <= next_entry;
-    end
-  end
+  // The entries' registers hold in most cycles, so their clocks are gated
+  // by the same conditions that load them.
+  assign out_load = out_free & (skid_valid_q | next_valid);
+  assign out_next = skid_valid_q ? skid_q : next_entry;
 
-  always_ff @(posedge clk) begin
-    if (next_taken) begin
-      skid_q <= next_entry;
-    end
-  end
+  mkl_gated_register #(.WIDTH($bits(entry_t))) u_out (
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (out_load),
+    .d           (out_next),
+    .q           (out_q)
+  );
+
+  mkl_gated_register #(.WIDTH($bits(entry_t))) u_skid (
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (next_taken),
+    .d           (next_entry),
+    .q           (skid_q)
+  );
 
   // ring, with one-hot pointers
   always_comb begin
@@ -109,12 +119,14 @@ module mkl_dig_fifo (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < RING_DEPTH; entry++) begin
-      if (ring_write && ring_tail_q[entry]) begin
-        ring_q[entry] <= push_entry;
-      end
-    end
+  for (genvar entry = 0; entry < RING_DEPTH; entry++) begin : g_ring
+    mkl_gated_register #(.WIDTH($bits(entry_t))) u_entry (
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (ring_write & ring_tail_q[entry]),
+      .d           (push_entry),
+      .q           (ring_q[entry])
+    );
   end
 
   always_ff @(posedge clk) begin

@@ -249,16 +249,24 @@ module mkl_store (
   end
 
   // staging
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < STAGING_ENTRIES; entry++) begin
-      if (land_left_q[entry]) begin
-        left_q[entry] <= data_q;
-        staged_tag_q[entry] <= land_tag_q;
-      end
-      if (land_right_q[entry]) begin
-        right_q[entry] <= data_q;
-      end
-    end
+  // The entries hold in most cycles, so their clocks are gated by the
+  // registered conditions that load them.
+  for (genvar entry = 0; entry < STAGING_ENTRIES; entry++) begin : g_staging
+    mkl_gated_register #(.WIDTH(256 + $bits(tag_t))) u_left (
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (land_left_q[entry]),
+      .d           ({land_tag_q, data_q}),
+      .q           ({staged_tag_q[entry], left_q[entry]})
+    );
+
+    mkl_gated_register #(.WIDTH(256)) u_right (
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (land_right_q[entry]),
+      .d           (data_q),
+      .q           (right_q[entry])
+    );
   end
 
   always_ff @(posedge clk) begin

@@ -179,6 +179,7 @@ module mkl_top
   mkl_dig_fifo u_dig_fifo (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .can_reserve (can_reserve),
     .reserve     (reserve),
     .push        (push),
@@ -252,6 +253,7 @@ module mkl_top
   mkl_absorb u_absorb (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .read_data     (read_data),
     .node_children (node_children),
     .node_take     (node_take),

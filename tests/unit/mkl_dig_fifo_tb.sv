@@ -37,6 +37,7 @@ module mkl_dig_fifo_tb;
   mkl_dig_fifo dut (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .can_reserve(can_reserve),
     .reserve(reserve),
     .push(push),

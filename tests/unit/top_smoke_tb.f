@@ -4,6 +4,7 @@ rtl/mkl_top_pkg.sv
 rtl/mkl_sync2.sv
 rtl/mkl_reset_sync.sv
 rtl/mkl_clock_gate.sv
+rtl/mkl_gated_register.sv
 rtl/mkl_sram_256x128.sv
 rtl/mkl_sram_256x64.sv
 rtl/mkl_ahb_regs.sv
