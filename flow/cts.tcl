@@ -30,8 +30,11 @@ if {[info exists slvt_registers]} {
 # The tree builder would put the SRAMs on a macro tree of their own, clocked
 # well ahead of the registers. They come off the clock now and go onto the
 # register tree's nearest leaf once it is built. An SRAM whose wrapper gates
-# its clock keeps its gate: the gate's clock pin comes off instead, and the
-# gate then takes the place of the SRAM's own buffer.
+# its clock stays behind its gate, and the gate stays on the tree, which
+# balances it as a register's clock gate: hung beside a leaf instead, one
+# SRAM came 77 ps before the registers' mean at SS (top_route_21). The
+# gate becomes a cell that drives the SRAM's 25 fF clock pin as a leaf
+# buffer would.
 proc ram_clock_gate {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return "" }
@@ -52,13 +55,17 @@ if {[info exists ram_clock_pin]} {
     set gate [ram_clock_gate $iterm]
     set pin_box [$iterm getBBox]
     if {$gate ne ""} {
-      set iterm [$gate findITerm CLK]
+      set touched [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      $gate swapMaster [[ord::get_db] findMaster $ram_clock_gate_cell]
+      $gate setDoNotTouch $touched
       incr gated
+      continue
     }
-    lappend ram_clocks [list $iterm $gate $pin_box]
+    lappend ram_clocks [list $iterm $pin_box]
     $iterm disconnect
   }
-  puts "cts: [llength $ram_clocks] SRAM clock pins off the tree, $gated of them behind their clock gates"
+  puts "cts: [llength $ram_clocks] SRAM clock pins off the tree, $gated behind clock gates on it"
 }
 
 # tree
@@ -77,6 +84,24 @@ report_cts
 # nearest its clock pin, fed from the same net. Hung on the leaf net itself,
 # a facing pair of SRAMs took the clock slew of its 64 registers to 84 ps at
 # the typical corner, over the limit of 60.
+# Whether a clock net hangs on the tree with no clock gate between it and the
+# clock port: an SRAM's buffer must not take its clock from behind a
+# register slice's gate.
+proc on_ungated_tree {net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return [expr {[llength [$net getBTerms]] > 0}] }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 0 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 if {[llength $ram_clocks] > 0} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -84,13 +109,14 @@ if {[llength $ram_clocks] > 0} {
     if {[$master isBlock] || ![$master isSequential]} continue
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    if {![on_ungated_tree [$clock getNet]]} continue
     set box [$inst getBBox]
     lappend leaves [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$clock getNet]]
   }
   set ram_buffer [[ord::get_db] findMaster $ram_clock_buffer]
   set index 0
   foreach ram $ram_clocks {
-    lassign $ram iterm gate box
+    lassign $ram iterm box
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
@@ -103,21 +129,6 @@ if {[llength $ram_clocks] > 0} {
     set feed ""
     foreach driver [$leaf_net getITerms] {
       if {[$driver isOutputSignal]} { set feed [[[$driver getInst] findITerm A] getNet] }
-    }
-    if {$gate ne ""} {
-      # The gate, in the cell that drives the SRAM's clock pin as the buffer did,
-      # moves beside the leaf buffer and hangs on the same net.
-      set touched [$gate isDoNotTouch]
-      $gate setDoNotTouch 0
-      $gate swapMaster [[ord::get_db] findMaster $ram_clock_gate_cell]
-      $gate setDoNotTouch $touched
-      $gate setLocation $lx $ly
-      $gate setPlacementStatus PLACED
-      $iterm connect $feed
-      [[$gate findITerm GCLK] getNet] setSigType CLOCK
-      puts [format "cts: %s/CLK (%s) beside %s, %.1f um from its register" [plain_name $gate] $ram_clock_gate_cell \
-        [plain_name $leaf_net] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
-      continue
     }
     set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$index]
     $buffer setLocation $lx $ly
@@ -146,7 +157,13 @@ if {[llength $ram_clocks] > 0} {
 # of each tile's clock pin, after the tree's last buffer, delays the tile's
 # registers by 16.8 ps at SS and 9.7 ps at FF (measured on that layout by
 # sta). On top_route_16 they then come 13.4 ps after the top's at SS and
-# 4.1 ps before them at FF, and flat hold is +5.2 ps.
+# 4.1 ps before them at FF, and flat hold is +5.2 ps. With the gated
+# register slices the tree is deeper, and behind BUFx3 the tiles came
+# 18.5 ps after the registers' mean at SS, so the spread of all clk sinks
+# was 36.7 ps (top_route_22). Of eight buffers tried in sta on that layout,
+# BUFx12f in SLVT adds the least, 4.6 ps less than BUFx3 at SS and 1.8 ps
+# less at FF; on top_route_23 the tiles then come 11.8 ps after the
+# registers at SS and 0.2 ps after them at FF.
 if {[info exists tile_clock_cell]} {
   set delay_master [[ord::get_db] findMaster $tile_clock_cell]
   set units [$block getDbUnitsPerMicron]

@@ -140,11 +140,11 @@ set clock_buffer_distance 80
 set ram_clock_pin clk
 # One buffer before each tile's clock pin, after the tree (see flow/cts.tcl)
 set tile_clock_pin clk
-set tile_clock_cell BUFx3_ASAP7_75t_SL
+set tile_clock_cell BUFx12f_ASAP7_75t_SL
 set ram_clock_buffer BUFx12f_ASAP7_75t_SL
-# The SRAMs' clock gates take the buffer's place: at SS, with an SRAM's clock
-# pin (25 fF) and a few um of wire, ICGx8DC in SLVT is within 3 ps of
-# BUFx12f, where ICGx4 would be 20 ps later than the registers beside it.
+# The SRAMs' clock gates drive their SRAM's clock pin as a leaf buffer
+# would: at SS, with the pin's 25 fF and a few um of wire, ICGx8DC in SLVT
+# is within 3 ps of BUFx12f, where ICGx4 would be 20 ps slower.
 set ram_clock_gate_cell ICGx8DC_ASAP7_75t_SL
 set setup_margin 5
 set power_recovery 100
