@@ -23,6 +23,45 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
+set trimmed_nets {}
+
+# Outputs that a gate drives alone get a buffer, as sign-off's port check
+# asks: placement buffers only the outputs whose driver also feeds inner
+# registers, and with the gated registers synthesis drove hreadyout from a
+# NAND2 with nothing else on its net (top_route_23). The port keeps its net
+# and name; the gate moves to a new net into the buffer, which goes beside
+# the pin and is legalized and routed with the repair's cells.
+if {[info exists output_buffer]} {
+  set buffer_master [[ord::get_db] findMaster $output_buffer]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isSequential]} continue
+    if {[regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+    set inner_net [odb::dbNet_create $block eco_output_net_$buffered]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set buffer [odb::dbInst_create $block $buffer_master eco_output_buffer_$buffered]
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
+    lassign [pin_centre [$bterm getName]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend trimmed_nets [$net getName] [$inner_net getName]
+    puts "eco: [$bterm getName] buffered apart from its driver [[$driver getMaster] getName]"
+    incr buffered
+  }
+  puts "eco: $buffered outputs buffered"
+}
 
 # Delay cells on the ends that are short of setup come out, and hold repair
 # puts back what each end still needs. The stages before pad with a margin,
@@ -35,7 +74,6 @@ foreach end [find_timing_paths -path_delay max -scenes ss -slack_max $setup_marg
     if {$inst ne "" && [get_property $inst ref_name] in $hold_cells} { dict set trimmed [get_full_name $inst] 1 }
   }
 }
-set trimmed_nets {}
 foreach name [dict keys $trimmed] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue

@@ -59,11 +59,7 @@ if {[info exists output_buffer]} {
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} { incr inner } elseif {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || [[$driver getMaster] isSequential]} continue
-    # An output that a gate drives alone gets a buffer too: sign-off's port
-    # check wants a buffer between logic and a port, and with the gated
-    # registers synthesis drove hreadyout from a NAND2 with no inner load.
-    if {$inner == 0 && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+    if {$inner == 0 || $driver eq "" || [[$driver getMaster] isSequential]} continue
     # The port keeps its net and its name, and the logic moves to a new net.
     # Moved the other way, the inner net kept the port's name, which the
     # netlist then tied to the port itself.
