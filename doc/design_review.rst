@@ -6,7 +6,8 @@ in it and got only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second review
 of the plan added cases C1 to C5, D1 onwards are faults found while the
 specification was written, H1 and H2 were found while the hand-off was
-built, and L1 onwards in the closure of the layouts and in release 1.1. The table keeps the result. Bench runs are named
+built, L1 onwards in the closure of the layouts and in release 1.1, and P1
+onwards in the power work of release 1.2. The table keeps the result. Bench runs are named
 by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
 
 .. list-table::
@@ -309,3 +310,79 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
        registers at SS and 4.1 ps before them at FF.
      - own flat timing check on ``top_route_16``, hold +5.2 ps;
        ``runs/top_route_16.rst``
+   * - P1
+     - The power check averaged the whole workload run (reset, fill, drain
+       and the gap between its two trees), while the README and the
+       integration notes called the figure the sustained workload: at the
+       steady window release 1.1's top with its tiles draws 515.9 mW, not
+       449.5.
+     - moderate
+     - Each level's configuration sets ``[power] from_ns`` and ``to_ns``
+       to the window of the bench's ``cycles_per_permutation`` figure,
+       218.183 to 3299.943 ns (commit ``cd95b08``).
+     - sign-off power runs ``power_base_tile`` and ``power_base_top``;
+       ``runs/power_window.rst``
+   * - P2
+     - Every SRAM was clocked in every cycle, and its view charges each
+       clock edge whatever the select does: 47.5 mW of the 515.9.
+     - moderate
+     - A clock gate in each SRAM wrapper, enabled by the select (commit
+       ``9f572b3``): 2.2 mW left.
+     - ``power_top_route_18`` and its breakdown; the locked bench on the
+       RTL; ``make equiv-top`` on the final netlist;
+       ``runs/top_route_18.rst``
+   * - P3
+     - The flow repaired for timing and never gave back the size that
+       paths with slack did not need; on ``top_route_18`` the spine's
+       repeaters rose by 5.6 mW.
+     - minor
+     - Power recovery on the global routes at both levels, with setup and
+       hold repaired again to their margins (commit ``66cb92e``): the
+       tile 26.77 to 26.40 mW, the top with its tiles 476.1 to 469.3 mW.
+     - ``power_tile_route_06``, ``power_top_route_20``, sign-off slack of
+       both, own flat timing; ``runs/top_route_20.rst``
+   * - P4
+     - 11,244 of the top's registers change in under a tenth of the
+       window's cycles, and their clock pins draw 19.3 mW.
+     - moderate
+     - Clock gates on register slices of at most 64 bits, each enabled by
+       the condition that loaded the register (commit ``4ab19c7``): the
+       register clock pins 10.7 mW, the top with its tiles 451.6 mW.
+     - ``power_top_route_25`` and its breakdown; the locked bench on the
+       RTL and the workload on the final netlist; ``make equiv-top``;
+       ``runs/top_route_25.rst``
+   * - P5
+     - With register slices behind gates, the clock tree step hung two of
+       the store's SRAM gates on the feed of a leaf that was itself behind
+       a slice's gate, so those SRAMs were clocked only when the staging
+       registers loaded: every node digest of the workload was wrong on
+       the final netlist (``top_route_19``). Hung beside the nearest
+       ungated leaf instead, one SRAM came 77 ps early (``top_route_21``),
+       and with the SRAMs' gates on the tree the tiles came 18.5 ps late at
+       SS, a spread of 36.7 ps (``top_route_22``).
+     - serious
+     - The SRAMs' gates stay on the tree, and each tile's clock buffer is
+       BUFx12f (commit ``6494990``): spread 27.6 ps at SS, 20.0 ps at FF.
+     - sign-off's power run (workload on the final netlist) and own clock
+       check on ``top_route_25``; ``runs/top_route_25.rst``
+   * - P6
+     - Sign-off's mutant draw found a survivor in the new enables (100:
+       ``node_take`` stuck at 1 for the absorb unit's children entry 2,
+       slice 0). It corrupts the entry only while the queue is full, which
+       the locked bench never reaches.
+     - minor
+     - None in the design. The unit bench ``mkl_absorb_tb`` fills the
+       queue in bursts; it passes on the RTL and fails on a copy with the
+       mutant (218 errors).
+     - ``make unit``; ``runs/top_route_25.rst``
+   * - P7
+     - With the gated registers synthesis drove ``hreadyout`` from a NAND2
+       with no other load, and placement buffers only outputs whose driver
+       also feeds inner registers, so sign-off's ``port_buffers`` item
+       failed (``top_route_23``). Buffering at placement instead moved the
+       clock tree and spread it to 35.4 ps (``top_route_24``).
+     - moderate
+     - The ECO stage buffers each output that a gate drives alone, on the
+       routed database (commit ``a6284cc``): one cell and two nets.
+     - sign-off's electrical check on ``top_route_25``;
+       ``runs/top_route_25.rst``

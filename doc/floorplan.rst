@@ -299,6 +299,14 @@ registers and the twelve tile clock gates, and the SRAMs' clock pins are
 leaves of that same tree, with no tree of their own. ``fclk`` enters on the
 same edge and drives only the AHB register file.
 
+Each SRAM's clock comes through its own clock gate, which the tree
+balances as a register's clock gate (ICGx8DC in SLVT, which drives the
+SRAM's 25 fF pin as a leaf buffer would), and 111 gates of register slices
+of at most 64 bits each get a branch of the tree below them. With them the
+tree is deeper: on ``top_route_25`` the mean insertion at SS is 422 ps.
+Each tile's clock pin has a BUFx12f in SLVT in front of it, after the
+tree (``runs/top_route_25.rst``).
+
 Each tile has one integrated clock gate (``ICGx1_ASAP7_75t_R``), placed in
 the spine on the row of the tile's ``clk`` pin, which is in the middle of the
 tile's pin edge. The nearest free row is 4 um from the tile, because the rows

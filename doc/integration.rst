@@ -292,10 +292,16 @@ each net, with the ``VSS`` straps centred at 5.08 + 16.20 k um and the
 ``VDD`` straps 3.20 um east of them (k = 0 to 12). M8 straps of the same width
 and pitch run east to west beneath them.
 
-At the sustained workload of the bench (a full ring, at TT, the sign-off
-command's power corner) the block takes 449.5 mW, of which its twelve
-tiles and twelve SRAMs take 367.8 mW, its clock tree 11.6 mW and leakage
-1.8 mW (``release_1.1``), so four copies take about 1.8 W.
+Over the bench's whole workload run (reset, two trees with their fills and
+drains, at TT, the sign-off command's power corner) release 1.1 takes
+449.5 mW, of which its twelve tiles and twelve SRAMs take 367.8 mW, its
+clock tree 11.6 mW and leakage 1.8 mW (``release_1.1``), so four copies take
+about 1.8 W. That run is not a full ring throughout: in the steady window
+of a tree, where all ten ring positions are busy, the same layouts take
+515.9 mW, about 2.1 W for four copies (``power_base_top``,
+``runs/power_window.rst``). The sign-off configuration now measures that
+window. Release 1.2, in progress, lowers it; its figures come with that
+release.
 
 The block's static drop budget is 2.5% per rail, 2.0% in the top's grid and
 0.5% in each tile's. The top's share is counted from the accelerator's bumps,

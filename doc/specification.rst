@@ -390,6 +390,14 @@ before the first load of a job into an idle ring and stays high through the
 edge that captures the last digest. The gates' test enable takes
 ``scan_en``.
 
+Each SRAM's wrapper gates the SRAM's clock with the select that it drives,
+so that the SRAM sees a clock edge only in a cycle that reads or writes
+it. Registers that hold in most cycles (the digest FIFO's ring, output and
+skid registers, the absorb unit's children entries and the digest store's
+staging entries) have their clock gated by the condition that loads them,
+one gate for each slice of at most 64 bits. All these gates take
+``scan_en`` as their test enable too.
+
 ``rst_n`` asserts asynchronously and deasserts through a two-flop
 synchronizer. Its output also forces ``col_ready`` and ``dig_valid`` low
 from the moment ``rst_n`` falls, so no beat is taken or offered in reset.

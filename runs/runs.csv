@@ -41,3 +41,12 @@ top_route_14,mkl_top,final (GDS),8.26,0.00,5.56,0,0,11003 um2 cells; 53% with ma
 top_route_15,mkl_top,final (GDS),19.71,0.00,7.94,0,0,10802 um2 cells; as top_route_14 with a hold margin of 10 ps; clk spread 25.2/27.3 ps (sign-off RC)
 top_route_16,mkl_top,final (GDS),18.74,0.00,5.50,0,0,as top_route_14 with a BUFx3 in SLVT in front of each tile's clock pin; 22.0% SLVT; clk spread 29.4/18.4 ps at SS/FF (sign-off RC); flat hold +5.2 ps
 top_route_17,mkl_top,final (GDS),13.11,0.00,9.29,0,0,as top_route_16 with a hold margin of 10 ps; 22.0% SLVT; clk spread 30.2/16.6 ps at SS/FF (sign-off RC)
+top_route_18,mkl_top,final (GDS),15.26,0.00,5.90,0,0,11634 um2 cells; each SRAM's clock gated by its select; 21.6% SLVT; clk spread 32.0/21.7 ps at SS/FF (sign-off RC); 476.1 mW with the tiles at the steady window
+top_route_19,mkl_top,final (GDS),27.88,0.00,6.57,0,0,as top_route_18 with 111 clock gates on holding register slices; rejected: two SRAM gates hung behind slices' gates (workload fails on the netlist); clk spread 34.4 ps at SS
+tile_route_06,mkl_tile,final (GDS and views),5.74,0.00,2.97,0,0,3281 um2 cells; power recovery on global routes; 16.5% SLVT; 26.40 mW at the steady window
+top_route_20,mkl_top,final (GDS),15.27,0.00,5.90,0,0,11766 um2 cells; top_route_18 with power recovery on global routes, on tile_route_06; 22.0% SLVT; clk spread 28.4/24.6 ps at SS/FF (sign-off RC); 469.3 mW with the tiles at the steady window
+top_route_21,mkl_top,final (GDS),5.12,0.00,2.15,0,0,gated register slices and power recovery on tile_route_06; SRAM gates beside the nearest ungated leaf; rejected: clk spread 100.9 ps at SS; 444.8 mW with the tiles
+top_route_22,mkl_top,final (GDS),11.72,0.00,6.56,0,0,as top_route_21 with the SRAMs' gates on the tree; rejected: clk spread 36.7/20.2 ps at SS/FF (tiles late at SS)
+top_route_23,mkl_top,final (GDS),22.26,0.00,6.06,0,0,9969 um2 cells; as top_route_22 with BUFx12f before each tile's clock pin; 22.0% SLVT; clk spread 27.6/20.0 ps at SS/FF (sign-off RC); 451.6 mW with the tiles; rejected: hreadyout without a port buffer
+top_route_24,mkl_top,final (GDS),10.53,0.00,6.34,0,0,as top_route_23 with placement buffering gate-driven outputs; rejected: clk spread 35.4/27.0 ps at SS/FF
+top_route_25,mkl_top,final (GDS),22.26,0.00,6.06,0,0,9969 um2 cells; top_route_23 with hreadyout buffered by the ECO stage; 22.0% SLVT; clk spread 27.6/20.0 ps at SS/FF (sign-off RC); flat +17.0/+5.9 ps; 451.6 mW with the tiles at the steady window
