@@ -154,7 +154,12 @@ Checks of the RTL and netlists: the locked bench passes on the RTL (16 of
 16 runs) and the workload on the final netlist (sign-off's power run);
 ``make equiv-top`` proves the final netlist equal to the RTL (EQUIVALENT);
 ``make unit``, ``make proofs proofs-bad`` and ``make lint lint-bad`` pass
-(one waiver moved a line). Sign-off's coverage and mutants pass
+(one waiver moved a line). The proof of survivor 91 reads the gated
+registers of ``mkl_store`` in their enable form
+(``tests/proofs/mkl_gated_register_enable.sv``), since the proof has one
+clock: read as they are, the proof stopped with an error in a CI run from a
+clean clone (``ci_08``), and with that model it passes and its bad copy
+fails. Sign-off's coverage and mutants pass
 (``lock,design,coverage,mutants`` on the RTL of this commit): the draw's
 survivors are 2 (``more_blocks`` of context 7, the former 3), 91 (the load
 of ``u_store.current_tag_q``) and a new one, 100: ``node_take`` stuck at 1
