@@ -51,8 +51,8 @@ Five layouts decided the clock tree and the last port buffer:
        equal to the RTL; top alone 127.95 mW (``power_top_route_21``), with
        the tiles 444.77 mW, -13.8%; but the spread of all ``clk`` sinks is
        100.9 ps at SS: the SRAM of bank 0, lane 2 came at 314.2 ps against
-       the registers' 391.1 ps mean, hung where the nearest ungated leaf's
-       feed was high in the tree. Not kept.
+       the registers' 391.1 ps mean, its gate hung on the feed of the
+       nearest leaf with no gate above it. Not kept.
    * - ``top_route_22``
      - the SRAMs' gates also left on the tree, as ICGx8DC (DEF
        ``dcb878a2...``)
