@@ -60,6 +60,7 @@ if {[info exists output_buffer]} {
     puts "eco: [$bterm getName] buffered apart from its driver [[$driver getMaster] getName]"
     incr buffered
   }
+  if {$buffered > 0} { global_connect }
   puts "eco: $buffered outputs buffered"
 }
 
