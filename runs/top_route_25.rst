@@ -85,7 +85,10 @@ Five layouts decided the clock tree and the last port buffer:
 top_route_25
 ------------
 
-Layout of commit ``a6284cc``: DEF ``b3270096...``, GDS ``70e77428...``,
+Layout of commit ``a6284cc``: DEF ``b3270096...``, GDS ``70e77428...``
+(the same after commit ``a78f476``, which joins the ECO's new buffer to the
+supplies in the ECO stage itself: CI's layout check of that stage had found
+its VDD and VSS open in run ``ci_09``, which the finish stage then joined),
 tile DEF ``17626653...`` (``tile_route_06``); 9,969 um2 of cells (release
 1.1: 10,610), 22.0% SLVT; flow timing at the end +22.3 ps setup at SS and
 +6.1 ps hold at FF, no router violation.
