@@ -115,6 +115,25 @@ tile DEF ``17626653...`` (``tile_route_06``); 9,969 um2 of cells (release
      - 28.4 and 24.6 ps
      - 27.6 and 20.0 ps (``clock_top_route_25``, limit 34)
 
+Sign-off's runs on these layouts, each alone with its own ``--out``
+(excerpts)::
+
+    power_tile_route_06:  PASS  power        3 of 3 items passed, 717 s
+                          figures: power_mw=26.402
+    slack_tile_route_06:  PASS  electrical   13 of 13 items passed, 75 s
+                          PASS  slack        30 of 30 items passed, 75 s
+                          figures: period_ns=0.68 setup_slack_ns=0.007987 hold_slack_ns=0.001898
+    power_top_route_25:   PASS  power        4 of 4 items passed, 839 s
+                          figures: power_mw=134.82
+    slack_top_route_25:   PASS  electrical   13 of 13 items passed, 1138 s
+                          PASS  slack        48 of 48 items passed, 1139 s
+                          figures: period_ns=0.68 setup_slack_ns=0.033095 hold_slack_ns=0.005912
+
+Own flat timing (``flat_top_route_25``, on the netlists and parasitics of
+``slack_top_route_25`` and ``slack_tile_route_06``)::
+
+    PASS flat_timing: WNS 17.0 ps, TNS 0.0 ps, worst hold 5.9 ps (ss 17.0/20.2, ff 165.8/5.9; with parasitics)
+
 Breakdown of ``power_top_route_25`` (excerpt of the script's report)::
 
     By kind (mW):
