@@ -3,7 +3,8 @@
 // only while a leaf area is free, and a beat waits in any cycle whose write
 // would meet a read of the same bank. After an early col_last the rest of the
 // leaf is written as zero beats, and after a late one the extra beats are
-// taken and dropped up to the next col_last.
+// taken and dropped up to the next col_last while the tree runs. The root's
+// transfer ends a drop, so one after a cut last column ends with the tree.
 //
 // The stream ports reach only three capture flags here (and the beat register
 // in the column memory). We work out the next state a cycle ahead for each of
@@ -17,6 +18,7 @@ module mkl_col_writer (
   input  logic             clk,
   input  logic             rst,
   input  logic             tree_start,
+  input  logic             tree_end,
   input  logic             setup_done,
   input  logic [9:0]       last_beat,
   input  logic [16:0]      last_column,
@@ -57,6 +59,7 @@ module mkl_col_writer (
 
   typedef struct packed {
     logic        restart;
+    logic        tree_end;
     logic        setup_done;
     logic        valid;
     logic        last;
@@ -144,7 +147,7 @@ module mkl_col_writer (
         end
       end
     end
-    if (take_drop && events.last) begin
+    if ((take_drop && events.last) || events.tree_end) begin
       next.dropping = 1'b0;
     end
 
@@ -262,6 +265,7 @@ module mkl_col_writer (
   end
 
   assign events.restart = rst | tree_start;
+  assign events.tree_end = tree_end;
   assign events.setup_done = setup_done;
   assign events.valid = 1'b0;
   assign events.last = 1'b0;

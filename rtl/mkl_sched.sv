@@ -16,6 +16,7 @@ module mkl_sched
   input  logic                        tree_start,
   input  logic [10:0]                 cfg_col_beats,
   input  logic [4:0]                  cfg_tree_log,
+  output logic                        tree_end,
   output logic                        tree_done,
 
   // column memory
@@ -379,6 +380,7 @@ module mkl_sched
   logic root_popped;
 
   assign root_popped = running && popped && (popped_level == cfg_tree_log) && (popped_index == '0);
+  assign tree_end    = root_popped;
 
   always_ff @(posedge clk) begin
     if (rst) begin

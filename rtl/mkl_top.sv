@@ -61,6 +61,7 @@ module mkl_top
   logic [10:0] fabric_col_beats;
   logic [4:0]  fabric_tree_log;
   logic        tree_start;
+  logic        tree_end;
   logic        tree_done;
   logic [10:0] cfg_col_beats;
   logic [4:0]  cfg_tree_log;
@@ -119,6 +120,7 @@ module mkl_top
     .rst            (rst),
     .scan_en        (scan_en),
     .tree_start     (tree_start),
+    .tree_end       (tree_end),
     .cfg_col_beats  (cfg_col_beats),
     .cfg_tree_log   (cfg_tree_log),
     .col_valid      (col_valid),
@@ -214,6 +216,7 @@ module mkl_top
     .tree_start    (tree_start),
     .cfg_col_beats (cfg_col_beats),
     .cfg_tree_log  (cfg_tree_log),
+    .tree_end      (tree_end),
     .tree_done     (tree_done),
     .leaves_ready  (leaves_ready),
     .read_enable   (read_enable),

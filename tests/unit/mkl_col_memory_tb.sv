@@ -43,6 +43,7 @@ module mkl_col_memory_tb;
     .rst(rst),
     .scan_en(1'b0),
     .tree_start(tree_start),
+    .tree_end(1'b0),
     .cfg_col_beats(cfg_col_beats),
     .cfg_tree_log(cfg_tree_log),
     .col_valid(col_valid),
