@@ -99,8 +99,10 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # scan
 set scan_chains {clk {96 97 98 99 100 101 102 103 104 105 106 107 108 109 110 111 112 113 114 115 116 117 118 119 120 121 122 123 124 125 126 127 128 129 130 131 132 133 134 135 136 137 138 139 140 141 142} fclk {143}}
 set scan_max_length 300
-set scan_exclude {}
-set synchronizer_first_stage {sync\.stage1}
+# The acknowledge synchronizer and the flop that samples the fabric's copy of the core reset have no reset
+# of their own, so they map to plain flops, and they stay out of the chains as the other synchronizers do.
+set scan_exclude {{^u_ahb_regs\.u_ack_sync\.} {^u_ahb_regs\.core_reset_seen}}
+set synchronizer_first_stage {sync\.(g_\w+\.)?stage1}
 set scan_split y
 set scan_band 4.0
 set scan_out_buffer BUFx2_ASAP7_75t_R

@@ -1,9 +1,10 @@
 // AHB-Lite register file and the fabric side of the start handshake.
-// Every transfer is decided in its address phase against the state that the previous
-// data phase leaves behind, so hreadyout, hresp and hrdata all come straight from flops.
-// An accepted START raises start_req, which drops when the core's acknowledge is seen,
-// and the fall of that acknowledge sets DONE. We keep our own copy of the core reset,
-// which returns the handshake to idle and holds BUSY while the core cannot answer.
+// Each transfer is captured at its address edge and judged in its data phase from those
+// flops and the state that the previous data phase left, so every signal from the other
+// clock domain reaches the decision through a flop of ours. An accepted START raises
+// start_req, which drops when the core's acknowledge is seen, and the fall of that
+// acknowledge sets DONE. The handshake and our view of the core live outside frst_n's
+// reset, so a fabric reset neither loses nor creates a tree.
 module mkl_ahb_regs (
   input  logic        fclk,
   input  logic        frst_n,
@@ -37,7 +38,11 @@ module mkl_ahb_regs (
   localparam logic [31:0] ID_VALUE       = 32'h4D4B_4C01;
 
   // crossings from the core
+  // Our copy of the core reset asserts at once, so that the shortest core reset is seen,
+  // and only core_reset_seen samples it. The acknowledge synchronizer has no reset, because
+  // frst_n must not lose an acknowledge that is still high.
   logic core_reset_n;
+  logic core_reset_seen;
   logic ack_sync;
 
   mkl_reset_sync u_core_reset_sync (
@@ -46,17 +51,25 @@ module mkl_ahb_regs (
     .rst_out_n (core_reset_n)
   );
 
-  mkl_sync2 u_ack_sync (
+  always_ff @(posedge fclk) begin
+    core_reset_seen <= !core_reset_n;
+  end
+
+  mkl_sync2 #(.CLEARED(1'b0)) u_ack_sync (
     .clk   (fclk),
-    .rst_n (frst_n),
+    .rst_n (1'b1),
     .d     (start_ack),
     .q     (ack_sync)
   );
 
-  // state
+  // handshake, kept over frst_n
   logic        req;
   logic        ack_previous;
   logic [1:0]  reset_tail;
+  logic [10:0] held_col_beats;
+  logic [4:0]  held_tree_log;
+
+  // registers
   logic [1:0]  startup_count;
   logic [10:0] col_beats;
   logic [4:0]  tree_log;
@@ -64,133 +77,122 @@ module mkl_ahb_regs (
   logic        aborted;
   logic        cfg_error;
   logic        col_error;
-  logic        write_ctrl;
-  logic        write_status;
-  logic        write_col_beats;
-  logic        write_tree_log;
-  logic        ready_reg;
-  logic        resp_reg;
-  logic [31:0] rdata_reg;
+
+  // transfer in its data phase
+  logic        read_q;
+  logic        write_q;
+  logic        size_error_q;
+  logic [5:0]  word_q;
+  logic        busy_state_q;
+  logic        config_bad_q;
+  logic        error_second_q;
 
   // core reset as seen here
-  logic core_in_reset;
   logic core_reset_first;
   logic core_reset_busy;
 
-  assign core_in_reset    = !core_reset_n;
-  assign core_reset_first = core_in_reset && !reset_tail[0];
-  assign core_reset_busy  = core_in_reset || reset_tail[0] || reset_tail[1];
+  assign core_reset_first = core_reset_seen && !reset_tail[0];
+  assign core_reset_busy  = core_reset_seen || reset_tail[0] || reset_tail[1];
+
+  // decision of the transfer in its data phase
+  // The settling count runs to 3, so that BUSY covers the transfers taken at the first two
+  // edges after frst_n rises.
+  logic startup_busy;
+  logic busy;
+  logic handshake_active;
+  logic write_ctrl;
+  logic write_config;
+  logic error_busy;
+  logic error_config;
+  logic error_handshake;
+  logic error_now;
+  logic start_write;
+  logic write_col_beats;
+  logic write_tree_log;
+  logic [3:0] status_clear;
+
+  assign startup_busy     = startup_count != 2'd3;
+  assign busy             = busy_state_q || core_reset_busy || startup_busy;
+  assign handshake_active = busy_state_q && !core_reset_busy && !startup_busy;
+
+  assign write_ctrl      = write_q && (word_q == WORD_CTRL);
+  assign write_config    = write_q && ((word_q == WORD_COL_BEATS) || (word_q == WORD_TREE_LOG));
+  assign error_busy      = write_ctrl && busy;
+  assign error_config    = write_ctrl && !busy && config_bad_q;
+  assign error_handshake = write_config && handshake_active;
+  assign error_now       = size_error_q || error_busy || error_config || error_handshake;
+
+  assign start_write     = write_ctrl && !error_now && hwdata[0];
+  assign write_col_beats = write_q && (word_q == WORD_COL_BEATS) && !error_now;
+  assign write_tree_log  = write_q && (word_q == WORD_TREE_LOG) && !error_now;
+  assign status_clear    = (write_q && (word_q == WORD_STATUS)) ? hwdata[4:1] : 4'b0000;
 
   // state after the data phase that ends at this edge
-  logic        start_write;
   logic [10:0] col_beats_next;
   logic [4:0]  tree_log_next;
-  logic [3:0]  status_clear;
-  logic        busy;
-  logic        handshake_active;
   logic        config_bad;
+  logic        ack_fall;
+  logic        abort_event;
+  logic        done_next;
+  logic        aborted_next;
+  logic        cfg_error_next;
+  logic        col_error_next;
 
-  assign start_write      = write_ctrl && hwdata[0];
-  assign col_beats_next   = write_col_beats ? hwdata[10:0] : col_beats;
-  assign tree_log_next    = write_tree_log ? hwdata[4:0] : tree_log;
-  assign status_clear     = write_status ? hwdata[4:1] : 4'b0000;
-  assign busy             = req || start_write || ack_sync || core_reset_busy || !startup_count[1];
-  assign handshake_active = !core_reset_busy && (req || start_write || ack_sync);
-  assign config_bad       = (col_beats_next == 11'd0) || col_beats_next[10] || (tree_log_next > 5'd16);
+  assign col_beats_next = write_col_beats ? hwdata[10:0] : col_beats;
+  assign tree_log_next  = write_tree_log ? hwdata[4:0] : tree_log;
+  assign config_bad     = (col_beats_next == 11'd0) || col_beats_next[10] || (tree_log_next > 5'd16);
 
-  // address phase
-  logic       transfer;
-  logic       word_access;
-  logic [5:0] word;
-  logic       select_ctrl;
-  logic       select_status;
-  logic       select_col_beats;
-  logic       select_tree_log;
-  logic       error_size;
-  logic       error_busy;
-  logic       error_config;
-  logic       error_handshake;
-  logic       error_any;
-  logic       accept_write;
-  logic       accept_read;
-
-  assign transfer         = hsel && htrans[1] && hready;
-  assign word_access      = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
-  assign word             = haddr[7:2];
-  assign select_ctrl      = word == WORD_CTRL;
-  assign select_status    = word == WORD_STATUS;
-  assign select_col_beats = word == WORD_COL_BEATS;
-  assign select_tree_log  = word == WORD_TREE_LOG;
-
-  assign error_size      = transfer && !word_access;
-  assign error_busy      = transfer && word_access && hwrite && select_ctrl && busy;
-  assign error_config    = transfer && word_access && hwrite && select_ctrl && !busy && config_bad;
-  assign error_handshake = transfer && word_access && hwrite && (select_col_beats || select_tree_log) && handshake_active;
-  assign error_any       = error_size || error_busy || error_config || error_handshake;
-  assign accept_write    = transfer && word_access && hwrite && !error_any;
-  assign accept_read     = transfer && word_access && !hwrite;
-
-  // status events
-  logic ack_fall;
-  logic abort_event;
-  logic done_next;
-  logic aborted_next;
-  logic cfg_error_next;
-  logic col_error_next;
-
+  // An acknowledge that falls while we see the core in reset is not a finished tree, and a
+  // core reset that meets the fall of an acknowledge aborts it.
   assign ack_fall       = ack_previous && !ack_sync;
-  assign abort_event    = core_reset_first && (req || start_write || ack_sync);
-  assign done_next      = (done && !status_clear[0]) || ack_fall;
+  assign abort_event    = core_reset_first && (req || start_write || ack_sync || ack_previous);
+  assign done_next      = (done && !status_clear[0]) || (ack_fall && !core_reset_busy);
   assign aborted_next   = (aborted && !status_clear[1]) || abort_event;
   assign cfg_error_next = (cfg_error && !status_clear[2]) || error_config;
-  assign col_error_next = (col_error && !status_clear[3]) || (ack_fall && core_col_error);
+  assign col_error_next = (col_error && !status_clear[3]) || (ack_fall && !core_reset_busy && core_col_error);
 
-  // read data
-  logic [31:0] read_word;
+  // address phase
+  logic transfer;
+  logic word_access;
 
-  always_comb begin
-    case (word)
-      WORD_STATUS:    read_word = {27'd0, col_error_next, cfg_error_next, aborted_next, done_next, busy};
-      WORD_COL_BEATS: read_word = {21'd0, col_beats_next};
-      WORD_TREE_LOG:  read_word = {27'd0, tree_log_next};
-      WORD_ID:        read_word = ID_VALUE;
-      default:        read_word = 32'd0;
-    endcase
+  assign transfer    = hsel && htrans[1] && hready;
+  assign word_access = (hsize == 3'b010) && (haddr[1:0] == 2'b00);
+
+  // handshake
+  always_ff @(posedge fclk) begin
+    if (core_reset_seen) begin
+      req <= 1'b0;
+    end else if (start_write) begin
+      req <= 1'b1;
+    end else if (ack_sync) begin
+      req <= 1'b0;
+    end
+
+    ack_previous <= ack_sync && !core_reset_busy;
+    reset_tail   <= {reset_tail[0], core_reset_seen};
+
+    if (start_write) begin
+      held_col_beats <= col_beats;
+      held_tree_log  <= tree_log;
+    end
   end
 
-  // handshake and registers
+  // registers and the transfer's capture
   always_ff @(posedge fclk) begin
     if (!frst_n) begin
-      req             <= 1'b0;
-      ack_previous    <= 1'b0;
-      reset_tail      <= 2'b00;
-      startup_count   <= 2'd0;
-      col_beats       <= 11'd0;
-      tree_log        <= 5'd0;
-      done            <= 1'b0;
-      aborted         <= 1'b0;
-      cfg_error       <= 1'b0;
-      col_error       <= 1'b0;
-      write_ctrl      <= 1'b0;
-      write_status    <= 1'b0;
-      write_col_beats <= 1'b0;
-      write_tree_log  <= 1'b0;
+      startup_count  <= 2'd0;
+      col_beats      <= 11'd0;
+      tree_log       <= 5'd0;
+      done           <= 1'b0;
+      aborted        <= 1'b0;
+      cfg_error      <= 1'b0;
+      col_error      <= 1'b0;
+      read_q         <= 1'b0;
+      write_q        <= 1'b0;
+      size_error_q   <= 1'b0;
+      error_second_q <= 1'b0;
     end else begin
-      if (core_in_reset) begin
-        req <= 1'b0;
-      end else if (start_write) begin
-        req <= 1'b1;
-      end else if (ack_sync) begin
-        req <= 1'b0;
-      end
-
-      // An acknowledge that falls during a core reset is not a finished tree.
-      ack_previous <= ack_sync && !core_reset_busy;
-      reset_tail   <= {reset_tail[0], core_in_reset};
-      // The settling cycles are counted, not shifted: a shift register fed
-      // with a constant leaves its first stage with frst_n as its only input,
-      // an endpoint that timing reports as unconstrained.
-      if (!startup_count[1]) begin
+      if (startup_count != 2'd3) begin
         startup_count <= startup_count + 2'd1;
       end
 
@@ -201,42 +203,39 @@ module mkl_ahb_regs (
       cfg_error <= cfg_error_next;
       col_error <= col_error_next;
 
-      write_ctrl      <= accept_write && select_ctrl;
-      write_status    <= accept_write && select_status;
-      write_col_beats <= accept_write && select_col_beats;
-      write_tree_log  <= accept_write && select_tree_log;
+      read_q         <= transfer && word_access && !hwrite;
+      write_q        <= transfer && word_access && hwrite;
+      size_error_q   <= transfer && !word_access;
+      error_second_q <= error_now;
     end
+  end
+
+  always_ff @(posedge fclk) begin
+    word_q       <= haddr[7:2];
+    busy_state_q <= req || start_write || ack_sync;
+    config_bad_q <= config_bad;
   end
 
   // response
-  always_ff @(posedge fclk) begin
-    if (!frst_n) begin
-      ready_reg <= 1'b1;
-      resp_reg  <= 1'b0;
-      rdata_reg <= 32'd0;
-    end else begin
-      if (!ready_reg) begin
-        ready_reg <= 1'b1;
-        resp_reg  <= 1'b1;
-      end else if (error_any) begin
-        ready_reg <= 1'b0;
-        resp_reg  <= 1'b1;
-      end else begin
-        ready_reg <= 1'b1;
-        resp_reg  <= 1'b0;
-      end
+  logic [31:0] read_word;
 
-      rdata_reg <= accept_read ? read_word : 32'd0;
-    end
+  always_comb begin
+    case (word_q)
+      WORD_STATUS:    read_word = {27'd0, col_error, cfg_error, aborted, done, busy};
+      WORD_COL_BEATS: read_word = {21'd0, col_beats};
+      WORD_TREE_LOG:  read_word = {27'd0, tree_log};
+      WORD_ID:        read_word = ID_VALUE;
+      default:        read_word = 32'd0;
+    endcase
   end
 
   // AHB requires hreadyout high in reset, before the first fclk edge clears the flops.
-  assign hreadyout = ready_reg || !frst_n;
-  assign hresp     = resp_reg;
-  assign hrdata    = rdata_reg;
+  assign hreadyout = !error_now || !frst_n;
+  assign hresp     = error_now || error_second_q;
+  assign hrdata    = read_q ? read_word : 32'd0;
 
   assign start_req     = req;
-  assign cfg_col_beats = col_beats;
-  assign cfg_tree_log  = tree_log;
+  assign cfg_col_beats = held_col_beats;
+  assign cfg_tree_log  = held_tree_log;
 
 endmodule

@@ -2,12 +2,11 @@
 // A request that reaches us through the synchronizer while we are idle copies the held
 // configuration, pulses tree_start and raises start_ack. The acknowledge stays high for
 // the whole tree and falls once tree_done has been seen and the request is low again.
-// A fabric reset alone neither starts nor stops a tree. It only keeps a request from
-// being taken while our copy of that reset is active.
+// After a core reset we take a request only once we have seen the request low, so one
+// that the fabric raised before the reset and has not yet dropped never starts a tree.
 module mkl_start_core (
   input  logic        clk,
   input  logic        rst,
-  input  logic        fabric_rst_n,
   input  logic        start_req,
   input  logic [10:0] cfg_col_beats_async,
   input  logic [4:0]  cfg_tree_log_async,
@@ -20,22 +19,14 @@ module mkl_start_core (
   output logic        col_error_held
 );
 
-  // crossings from the fabric
+  // request from the fabric
+  // The synchronizer presets to 1 in reset, so that a low there is always a sampled one.
   logic core_reset_n;
-  logic fabric_reset_n;
   logic req_sync;
 
   assign core_reset_n = !rst;
 
-  mkl_reset_sync u_fabric_reset_sync (
-    .clk       (clk),
-    .rst_in_n  (fabric_rst_n),
-    .rst_out_n (fabric_reset_n)
-  );
-
-  // The request synchronizer is cleared by the core reset, so a request that the fabric
-  // has already dropped cannot be taken in the first cycles after the reset.
-  mkl_sync2 u_req_sync (
+  mkl_sync2 #(.RESET_VALUE(1'b1)) u_req_sync (
     .clk   (clk),
     .rst_n (core_reset_n),
     .d     (start_req),
@@ -45,20 +36,26 @@ module mkl_start_core (
   // handshake
   logic ack;
   logic running;
+  logic armed;
   logic take;
 
-  assign take = !ack && req_sync && fabric_reset_n;
+  assign take = !ack && armed && req_sync;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ack            <= 1'b0;
       running        <= 1'b0;
+      armed          <= 1'b0;
       tree_start     <= 1'b0;
       cfg_col_beats  <= 11'd0;
       cfg_tree_log   <= 5'd0;
       col_error_held <= 1'b0;
     end else begin
       tree_start <= take;
+
+      if (!req_sync) begin
+        armed <= 1'b1;
+      end
 
       if (take) begin
         ack            <= 1'b1;

@@ -93,7 +93,6 @@ module mkl_top
   mkl_start_core u_start_core (
     .clk                 (clk),
     .rst                 (rst),
-    .fabric_rst_n        (frst_n),
     .start_req           (start_req),
     .cfg_col_beats_async (fabric_col_beats),
     .cfg_tree_log_async  (fabric_tree_log),

@@ -134,18 +134,12 @@ reason = "the core reset asserts at any time and is released through u_reset_syn
 scheme = "reset"
 from = ["u_reset_sync.stage2*"]
 to = ["u_ahb_regs.u_core_reset_sync.*"]
-reason = "the fabric side takes the core reset through a reset synchronizer of its own"
-
-[[crossing]]
-scheme = "reset"
-from = ["frst_n"]
-to = ["u_start_core.u_fabric_reset_sync.*", "u_ahb_regs.u_ack_sync.*"]
-reason = "the core side takes the fabric reset through a reset synchronizer, and it clears the fabric's acknowledge synchronizer"
+reason = "the fabric side takes the core reset through a reset synchronizer of its own, whose output only core_reset_seen samples"
 
 [[crossing]]
 scheme = "other"
 from = ["frst_n"]
-reason = "the bus releases frst_n on an fclk edge (AMBA), so the register file uses it as delivered, as a synchronous reset and in hreadyout"
+reason = "the bus releases frst_n on an fclk edge (AMBA), so the register file uses it as delivered, as a synchronous reset and in hreadyout; nothing in the clk domain reads it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -154,8 +148,8 @@ reason = "the start request and acknowledge are levels, each through a two-flop 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.col_beats*", "u_ahb_regs.tree_log*"]
-reason = "the configuration holds still while the request or acknowledge is high, and the core copies it only once it sees the synchronized request"
+from = ["u_ahb_regs.held_col_beats*", "u_ahb_regs.held_tree_log*"]
+reason = "the configuration is held from the START that raises the request until the next START, which BUSY refuses until the acknowledge has fallen, and the core copies it only once it sees the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -92,7 +92,6 @@ module mkl_handshake_tb;
   mkl_start_core u_core (
     .clk                 (clk),
     .rst                 (rst),
-    .fabric_rst_n        (frst_n),
     .start_req           (start_req),
     .cfg_col_beats_async (fabric_col_beats),
     .cfg_tree_log_async  (fabric_tree_log),
@@ -779,8 +778,7 @@ module mkl_handshake_tb;
     tree_length = 40;
   endtask
 
-  // fabric reset in each cycle of the handshake: one tree or none, never lost halfway
-  logic taken_at_fabric_reset;
+  // fabric reset in each cycle of the handshake: the START's tree runs, never lost halfway
 
   task automatic test_fabric_reset_handshake();
     logic [31:0] status;
@@ -798,7 +796,6 @@ module mkl_handshake_tb;
           @(posedge fclk);
           repeat (offset) @(posedge clk);
           #100;
-          taken_at_fabric_reset = start_ack;
           frst_n = 1'b0;
           @(posedge fclk);
           @(posedge fclk);
@@ -809,8 +806,7 @@ module mkl_handshake_tb;
       repeat (4) @(posedge fclk);
       wait_idle(status);
       repeat (100) @(posedge fclk);
-      check(trees_started <= started + 1, "at most one tree for a START cut by a fabric reset");
-      check(taken_at_fabric_reset || trees_started == started, "a request not taken before the fabric reset starts no tree");
+      check(trees_started == started + 1, "exactly one tree for a START that a fabric reset meets");
       check(trees_done == done_count + (trees_started - started), "a tree that started finishes");
       check(status[4:2] == 3'b000, "no ABORTED from a fabric reset");
       check(status[1] == (trees_started != started), $sformatf("DONE exactly when a tree ran, STATUS 0x%02h", status));

@@ -18,15 +18,11 @@ FIFO_VALID = ("rtl/mkl_dig_fifo.sv", """    if (rst) begin
       skid_valid_q <= 1'b0;
 """)
 
-# resp_reg drives hresp straight from the flop and is first written on the fclk
-# edge after frst_n rises, so hresp is unknown for that cycle after reset.
-AHB_RESP = ("rtl/mkl_ahb_regs.sv", """    if (!frst_n) begin
-      ready_reg <= 1'b1;
-      resp_reg  <= 1'b0;
-      rdata_reg <= 32'd0;
-""", """    if (!frst_n) begin
-      ready_reg <= 1'b1;
-      rdata_reg <= 32'd0;
+# error_second_q drives hresp through one gate and is first written on the fclk edge
+# after frst_n rises, so hresp is unknown for that cycle after reset.
+AHB_RESP = ("rtl/mkl_ahb_regs.sv", """      size_error_q   <= 1'b0;
+      error_second_q <= 1'b0;
+""", """      size_error_q   <= 1'b0;
 """)
 
 PATCHES = {"no_reset.patch": FIFO_VALID, "hresp_no_reset.patch": AHB_RESP}
