@@ -109,6 +109,7 @@ ci-sources-top:
 ci-layout:
 	python3 -m pytest -q model
 	python3 tests/gen_cases.py --check
+	python3 tests/unit/gen_mkl_top_reset.py --check
 	$(MAKE) lint lint-bad
 	$(MAKE) proofs proofs-bad
 	$(MAKE) unit
