@@ -178,6 +178,7 @@ class Module:
         self.port_order = []
         self.instances = []   # (master, name, {pin: [net bits]})
         self.aliases = []     # (left bits, right bits) of assign statements
+        self.wires = {}       # name -> (msb, lsb) of each bus wire
 
 
 def _tokens(text):
@@ -217,7 +218,12 @@ def read_netlist(path):
                     if name != ",":
                         module.ports[plain(name)] = (word, width)
             elif word in ("wire", "supply0", "supply1", "tri"):
-                continue
+                names = statement[1:]
+                if names and names[0] == "[":
+                    width = (int(names[1]), int(names[3]))
+                    for name in names[5:]:
+                        if name != ",":
+                            module.wires[plain(name)] = width
             elif word == "assign":
                 equal = statement.index("=")
                 module.aliases.append((_bits(statement[1:equal]), _bits(statement[equal + 1:])))
