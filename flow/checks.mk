@@ -11,7 +11,7 @@ CHECKS_DIR := build/checks
 .PHONY: checks checks-bad
 checks: check-xprop check-slvt check-scan-shift check-clock check-slices check-drop-split flat-timing
 checks-bad: check-xprop-bad check-slvt-bad check-scan-shift-bad check-clock-bad check-slices-bad \
-  check-drop-split-bad flat-timing-bad
+  check-drop-split-bad flat-timing-bad check-reset-copies-bad
 
 # $(call each_level,COMMAND): COMMAND with LEVEL set, for every level, failing at the end if any failed
 each_level = status=0; for LEVEL in $(CHECK_LEVELS); do $(1) || status=1; done; exit $$status
@@ -45,6 +45,19 @@ check-xprop-bad:
 	  --rtl-dir $(CHECKS_DIR)/xprop_bad/stall/rtl --work $(CHECKS_DIR)/xprop_bad/stall,: stall)
 	$(call expect_failure,check_xprop,python3 scripts/check_xprop.py --sim "$(SIM)" --threads $(SIM_THREADS) \
 	  --rtl-dir $(CHECKS_DIR)/xprop_bad/unknown/rtl --work $(CHECKS_DIR)/xprop_bad/unknown,: X or Z on a control output)
+
+# Reset copies between the clocks
+# A copy of one clock's reset in the other asserts at once, so it may reach the D side of one flop of its
+# clock only. The clears of synchronizers and the output ports may take it directly.
+RESET_COPIES_NETLIST ?= build/mkl_top/synth/mkl_top.v
+
+.PHONY: check-reset-copies check-reset-copies-bad
+check-reset-copies:
+	python3 scripts/check_reset_copies.py --netlist $(RESET_COPIES_NETLIST)
+
+check-reset-copies-bad:
+	$(call expect_failure,check_reset_copies,python3 scripts/check_reset_copies.py \
+	  --netlist tests/cases/reset_copies_bad/mkl_top.v,more than 1 flop of their domain: u_ahb_regs.u_core_reset_sync.stage2)
 
 # SLVT share
 .PHONY: check-slvt check-slvt-bad
