@@ -116,6 +116,8 @@ ci-layout:
 	$(MAKE) check-floorplan-bad
 	$(MAKE) ci-flow
 	$(MAKE) checks-bad
+	$(MAKE) check-reset-copies
+	$(MAKE) check-reset-copies RESET_COPIES_NETLIST=build/mkl_top/final.v
 	$(MAKE) handoff-sdc-bad handoff-views-bad
 	$(MAKE) early-tile early-top EARLY_TOP=build/mkl_top/place.def
 	$(MAKE) check-floorplan

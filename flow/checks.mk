@@ -9,7 +9,8 @@ CHECK_LEVELS := mkl_tile mkl_top
 CHECKS_DIR := build/checks
 
 .PHONY: checks checks-bad
-checks: check-xprop check-slvt check-scan-shift check-clock check-slices check-drop-split flat-timing
+checks: check-xprop check-slvt check-scan-shift check-clock check-slices check-drop-split flat-timing \
+  check-reset-copies
 checks-bad: check-xprop-bad check-slvt-bad check-scan-shift-bad check-clock-bad check-slices-bad \
   check-drop-split-bad flat-timing-bad check-reset-copies-bad
 
@@ -49,7 +50,7 @@ check-xprop-bad:
 # Reset copies between the clocks
 # A copy of one clock's reset in the other asserts at once, so it may reach the D side of one flop of its
 # clock only. The clears of synchronizers and the output ports may take it directly.
-RESET_COPIES_NETLIST ?= build/mkl_top/synth/mkl_top.v
+RESET_COPIES_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),build/mkl_top/final.v,build/mkl_top/synth/mkl_top.v)
 
 .PHONY: check-reset-copies check-reset-copies-bad
 check-reset-copies:
