@@ -72,6 +72,12 @@ set_input_delay {*}$fabric -max 1250 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
+if {!$shift} {
+    # frst_n is HRESETn, released on an fclk edge into the register file's synchronous resets, so it takes the
+    # AHB inputs' budget and keeps its hold check. In shift it is bounded with the resets below.
+    set_input_delay {*}$fabric -max 1250 [get_ports frst_n]
+    set_input_delay {*}$fabric -min 0 [get_ports frst_n]
+}
 
 # Scan ports
 # Bit 143 is the fclk chain, the others are clk chains.
@@ -119,8 +125,19 @@ set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]
 # rst_n asserts at any time and reaches only the core reset synchronizer, so it is bounded to one clk
 # period from the pin instead of being timed to a clock.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
-# frst_n asserts at any time and is released on fclk, so it is bounded to one fclk period, which also
-# covers its gate on hreadyout and the core side's synchronizer.
-set_max_delay -ignore_clock_latency -from [get_ports frst_n] $fclk_period
 # No hold check on an asynchronous pin.
-set_false_path -hold -from [get_ports {rst_n frst_n}]
+set_false_path -hold -from [get_ports rst_n]
+if {$shift} {
+    # In shift the scan flops take the chain rather than the register file's reset, and frst_n has no
+    # budget there, so it is bounded to one fclk period from the pin like an asynchronous input.
+    set_max_delay -ignore_clock_latency -from [get_ports frst_n] $fclk_period
+    # Same reason as for rst_n.
+    set_false_path -hold -from [get_ports frst_n]
+} else {
+    # frst_n's assertion raises hreadyout through one gate at any time, with no fclk edge behind it, so that
+    # path is bounded instead of timed between the two AHB budgets. The bound counts both budgets and leaves
+    # one fclk period from pin to port.
+    set_max_delay -ignore_clock_latency -from [get_ports frst_n] -to [get_ports hreadyout] [expr {1250 + $fclk_period + 1250}]
+    # No hold check on that assertion.
+    set_false_path -hold -from [get_ports frst_n] -to [get_ports hreadyout]
+}

@@ -54,6 +54,12 @@ modes = ["func"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 
+# frst_n is the AHB reset (HRESETn), released on fclk: the AHB budget, with its hold
+[[timing.port]]
+name = "frst_n"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
 [[goal]]
 figure = "bench_cycles_per_permutation"
 max = 16.0
