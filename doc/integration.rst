@@ -190,8 +190,12 @@ frst_n     low     asynchronous  synchronous to ``fclk``, as   2 ``fclk`` cycles
 ``frst_n`` is used as delivered, so the accelerator must release it on an
 ``fclk`` edge. Flip-flops reset synchronously, so each clock must run while
 its reset is low. The constraints bound ``rst_n`` to one ``clk`` period from
-its pin and ``frst_n`` to one ``fclk`` period. What each reset does, alone
-and together, is given in :doc:`interface`.
+its pin. In ``func`` they time the release of ``frst_n`` as an AHB input,
+setup and hold, with the budget given under Port timing. Its assertion, which
+raises ``hreadyout`` at any time, is bounded instead, to one ``fclk`` period
+from the pin to that port. In the ``shift`` mode ``frst_n`` has no budget
+and is bounded to one ``fclk`` period from its pin. What each reset does,
+alone and together, is given in :doc:`interface`.
 
 Port timing
 -----------
@@ -233,6 +237,11 @@ load of 4 fF on every output.
      - out
      - 1.25 ns
      - 1.25 ns
+   * - ``frst_n``
+     - fclk
+     - in
+     - 1.25 ns
+     - none
    * - ``scan_in[142:0]``, ``scan_en``
      - clk
      - in
