@@ -358,9 +358,9 @@ mkl_top   100      ``hreadyout`` earliest arrival at FF, -0.71 ps (-0.6%)
 
 So the views can be used as they are for the sampled ports. That sample
 left out the resets, the scan ports and TT. It now holds them (recovery of
-``rst_n`` and ``frst_n`` at ``clk``, setup of ``frst_n`` at ``fclk``, scan
-inputs and outputs of both levels, at SS, TT and FF). On release 1.0's views
-the tile passes with 114 figures (worst 0.58 ps), and the top fails on one
+``rst_n`` at ``clk``, setup and hold of ``frst_n`` at ``fclk``, scan inputs
+and outputs of both levels, at SS, TT and FF). On release 1.0's views the
+tile passes with 114 figures (worst 0.58 ps), and the top fails on one
 port: ``frst_n``'s setup at ``fclk`` reads 452.8 ps in the view against
 270.4 ps on the layout at SS, because ``hreadyout`` also feeds the response
 register and the view times that path with the port at its largest load.
@@ -368,9 +368,10 @@ Since commit ``23fefe5`` such outputs have a buffer of their own at the
 port. In ``release_1.1`` both levels pass on the widened sample: the tile
 with 114 figures (worst ``scan_out[7]`` at SS, -0.58 ps) and the top with
 204 (worst ``hreadyout`` at FF, +0.41 ps), ``frst_n``'s setup at ``fclk``
-within 0.13 ps at every corner. ``scan_en`` is held at 0 in the functional
-mode and has no path in either source, and other input slews and loads were
-not compared.
+within 0.13 ps at every corner. Release 1.1's sample also held the recovery
+of ``frst_n`` at ``clk``, and not its hold at ``fclk``, which its constraints
+did not check. ``scan_en`` is held at 0 in the functional mode and has no
+path in either source, and other input slews and loads were not compared.
 
 Two causes kept the earlier views off, and both are gone from the hand-off.
 The layout tool's own extraction makes the top's clock tree 5.5 to 8.7 ps

@@ -29,16 +29,17 @@ TILE_SAMPLE = {"clk": bits("bcast_in", 0, 255, 511, 767) + bits("absorb_in", 0, 
 TOP_SCAN_IN = {"clk": bits("scan_in", 0, 95, 96, 142), "fclk": bits("scan_in", 143)}
 TOP_SAMPLE = {"clk": ["col_valid", "col_last", "col_ready"] + bits("col_data", 0, 63, 127)
               + ["dig_valid", "dig_ready"] + bits("dig_data", 0, 128, 255) + bits("dig_level", 0, 4)
-              + bits("dig_index", 0, 15) + ["rst_n", "frst_n"] + TOP_SCAN_IN["clk"]
+              + bits("dig_index", 0, 15) + ["rst_n"] + TOP_SCAN_IN["clk"]
               + bits("scan_out", 0, 95, 96, 142),
               "fclk": ["hsel", "hwrite"] + bits("haddr", 0, 7) + bits("hwdata", 0, 10) + bits("hrdata", 0, 31)
               + ["hreadyout", "hresp", "frst_n"] + TOP_SCAN_IN["fclk"] + bits("scan_out", 143)}
 
 # Figures of the inputs that are not plain data, by port and clock
-# rst_n and frst_n clear clk's reset synchronizers, which sta checks as recovery, and frst_n is also a
-# synchronous reset of the fclk registers. The views hold both kinds as setup arcs. The top's SDC takes hold
-# off both resets, and setup off its scan inputs in func, so the views have no arc for those figures.
-TOP_FIGURES = {("rst_n", "clk"): ("recovery",), ("frst_n", "clk"): ("recovery",), ("frst_n", "fclk"): ("setup",)}
+# rst_n clears clk's reset synchronizer, which sta checks as recovery and the views hold as a setup arc. The
+# top's SDC takes hold off rst_n, and setup off its scan inputs in func, so the views have no arc for those
+# figures. frst_n reaches only the fclk registers' synchronous resets and hreadyout, and is timed as an fclk
+# input with setup and hold.
+TOP_FIGURES = {("rst_n", "clk"): ("recovery",)}
 TOP_FIGURES.update({(port, clock): ("hold",) for clock, ports in TOP_SCAN_IN.items() for port in ports})
 
 LEVELS = {"mkl_tile": {"clocks": {"clk": 680}, "sample": TILE_SAMPLE, "figures": {}},

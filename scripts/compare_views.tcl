@@ -95,9 +95,8 @@ foreach {port clock figures} $sample {
   }
 }
 
-# A port may be sampled against both clocks (frst_n), and each figure must come from its own clock alone. The
-# clocks are unrelated, as in the SDC. Paths from an input port straight to an output port (frst_n to hreadyout)
-# are not an output's clock-to-output time.
+# Each figure must come from its own clock alone, so the clocks are unrelated, as in the SDC. Paths from an input
+# port straight to an output port (frst_n to hreadyout) are not an output's clock-to-output time.
 foreach {from _} $::env(CLOCKS) {
   foreach {to _} $::env(CLOCKS) {
     if {$from ne $to} {
