@@ -54,12 +54,18 @@ Columns
 where the column memory's bank being filled is read, while the writer fills
 the zero beats after an early ``col_last``, and while the column memory is
 full. A tree takes exactly ``2^k`` columns. Beats offered after the tree's
-last column are not taken until the next tree starts.
+last column are not taken until the next tree starts, except that after a
+cut last column, later beats are taken and dropped up to the next
+``col_last`` while the tree runs. The tree ends with the root's transfer,
+so ``col_ready`` is low from the next cycle.
 
 A column is ``L`` beats, where ``L`` is COL_BEATS at the start. A
 ``col_last`` on an earlier beat, or none on beat ``L-1``, sets COL_ERROR and
 is handled as :doc:`specification` states (the column is padded with zero
-beats or cut after beat ``L-1``).
+beats or cut after beat ``L-1``). From the cycle after an early ``col_last``
+on beat ``e``, ``col_ready`` is low while the writer writes the ``L-1-e``
+zero beats, one a cycle and a cycle more for each read of that bank
+meanwhile.
 
 Digests
 ~~~~~~~
@@ -95,6 +101,8 @@ offset  name      access fields
 0x10    ID        R      0x4D4B4C01
 ======= ========= ====== =====================================================
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+
 An ERROR response takes two cycles, the first with ``hreadyout`` low and
 both with ``hresp`` high, and a transfer presented in the second cycle is
 taken. Every other response is OKAY with ``hreadyout`` high. While
@@ -112,7 +120,7 @@ are written gets ERROR and sets CFG_ERROR.
 Starting a tree
 ~~~~~~~~~~~~~~~
 
-A write to CTRL is decided in its address phase:
+A write to CTRL is judged against the state at its address phase:
 
 * while BUSY is 1, it gets ERROR and changes nothing, whatever its data
   (BUSY wins over the range check, so CFG_ERROR is not set then);
@@ -122,16 +130,21 @@ A write to CTRL is decided in its address phase:
   BUSY reads 1 from the next transfer on.
 
 Writes to COL_BEATS and TREE_LOG while the handshake is active (its
-request or the synchronized acknowledge high) get ERROR and change nothing,
-so the configuration holds still until the core has copied it. STATUS can
-be read and cleared at any time.
+request or the synchronized acknowledge high, outside the windows below) get
+ERROR and change nothing, so the registers read back the configuration of
+the tree that runs. The core copies the configuration that the register
+file held at the START, so no write can reach a tree. STATUS can be read and
+cleared at any time.
 
 BUSY reads 1 from the START write until the tree's root digest has left the
 block and the handshake has returned to idle, and then DONE is set. It also
-reads 1 while the fabric sees the core in reset and for two ``fclk`` cycles
-after, and for the first two ``fclk`` cycles after ``frst_n`` rises, until
-the synchronized acknowledge is valid. In those windows a START gets ERROR,
-while configuration writes are taken, since the handshake is idle.
+reads 1 for the transfers taken from the first ``fclk`` edge after ``rst_n``
+falls to the fourth ``fclk`` edge after the core's reset synchronizer
+releases (the second ``clk`` edge after ``rst_n`` rises), or the fifth when
+that release meets an ``fclk`` edge, and for the transfers taken at the
+first two ``fclk`` edges after ``frst_n`` rises. In those windows a START
+gets ERROR, while configuration writes are taken, since the handshake
+counts as idle there.
 
 Resets and transfers in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -142,25 +155,36 @@ event             outcome
 ``rst_n`` alone   running tree and every job dropped, ``col_ready`` and
                   ``dig_valid`` low from the falling edge; ABORTED set if a
                   START was pending or a tree running; register contents kept
-``frst_n`` alone  register file reset; a running tree finishes and its
-                  digests all leave; BUSY reads 1 until it ends, then DONE
-                  is set
-both              the whole block idle; no tree starts
-START then reset  if the core has not yet taken the request, no tree starts;
-                  if it has, the rules above apply
+``frst_n`` alone  register file reset; a START that got OKAY starts its tree;
+                  a running tree finishes and its digests all leave; BUSY
+                  reads 1 until it ends, then DONE is set; a tree that ends
+                  while ``frst_n`` is low may leave DONE set or clear
+both              the whole block idle; no tree starts; STATUS and the
+                  registers hold their reset values once both have ended
+START, ``rst_n``  if the core has not yet taken the request, no tree starts
+                  and ABORTED is set; if it has, the rules above apply
+START, ``frst_n`` the tree starts, since the request and its configuration
+                  are kept over the fabric reset
 ================= ============================================================
 
+"Both" means that ``rst_n`` falls before the last two ``fclk`` edges of
+``frst_n``'s low time. A core reset that the register file first sees later
+acts as ``rst_n`` alone.
+
 A START that gets OKAY either starts exactly one tree or, when ``rst_n``
-ends it, sets ABORTED. No reset creates a start. ABORTED is set at the first
-``fclk`` edge at which the fabric sees the core reset, if a request is
-pending or acknowledged. A core reset within about two ``fclk`` cycles after
-a tree's acknowledge falls can therefore report ABORTED rather than DONE,
-although every digest of that tree has left. DONE is set at the edge at
-which BUSY clears, and COL_ERROR is taken from the core at the same edge.
-When software clears a flag in the cycle that sets it, the flag is set.
-The core's request synchronizer is cleared by the core reset, and the
-fabric's copy of the core reset is taken from the core's own reset
-synchronizer, so BUSY covers the core reset until the core has left it. ``rst_n`` must be low for
+ends it, sets ABORTED. No reset creates a start. ABORTED is set at the
+second ``fclk`` edge after ``rst_n`` falls, if a request was pending or
+acknowledged at the first. A core reset within about two ``fclk`` cycles
+after a tree's acknowledge falls can therefore report ABORTED rather than
+DONE, although every digest of that tree has left. DONE is set, and
+COL_ERROR taken from the core, at the edge at which BUSY clears at the end
+of a tree's handshake. A tree that ``rst_n`` ends sets neither. When
+software clears a flag in the cycle that sets it, the flag is set. The
+core's request synchronizer is preset by the core reset, and the core takes
+a request only after it has seen the request low, so a request raised
+before a core reset never starts a tree. The fabric's copy of the core
+reset is taken from the core's own reset synchronizer, so BUSY covers the
+core reset until the core has left it. ``rst_n`` must be low for
 at least 3 ``clk`` cycles and ``frst_n`` for at least 2 ``fclk`` cycles.
 The first AHB transfer after ``frst_n`` rises is taken, and a write to
 COL_BEATS or TREE_LOG there reads back.

@@ -354,7 +354,8 @@ per column:
   beats were zero, and COL_ERROR is set.
 * no ``col_last`` on beat ``L-1`` (late): the leaf is complete at beat
   ``L-1``, later beats are taken and dropped up to and including the next
-  ``col_last``, and COL_ERROR is set.
+  ``col_last`` while the tree runs, and COL_ERROR is set. The root's
+  transfer ends a drop that is still open after a cut last column.
 
 Digest store
 ~~~~~~~~~~~~
@@ -410,24 +411,29 @@ flops and stay out of the scan chains. Tiles have no reset, since every tile
 register is data that the top's control overwrites.
 
 Minimum lengths: ``rst_n`` low for at least 3 ``clk`` cycles, and ``frst_n``
-low for at least 2 ``fclk`` cycles. Both domains see a reset of the other
-at once, because each side's copy of the other side's reset asserts
-asynchronously.
+low for at least 2 ``fclk`` cycles. The register file's copy of the core
+reset asserts at once, so that even the shortest core reset is caught, and
+one flop (``core_reset_seen``) samples it for all the logic behind it, which
+therefore agrees in every cycle. The core has no copy of ``frst_n``, because
+a fabric reset leaves the start handshake alone.
 
 What a reset does:
 
 * ``rst_n`` alone ends the running tree and drops every job, column beat
   and digest in flight. The fabric side sees the core reset, returns the
   start handshake to idle and sets ABORTED if a START was pending or a tree
-  was running. While its copy of the core reset is active, and for the two
-  ``fclk`` cycles after it that the synchronizer needs, STATUS.BUSY reads 1
-  and a START gets an ERROR response, so a start is never accepted and then
-  lost.
-* ``frst_n`` alone clears the register file and the fabric side of the
-  handshake. A running tree finishes with the configuration it copied at its
-  start. BUSY reads 1 after the reset until the synchronized core level is
-  valid, and stays 1 while the core still runs, so software can't start a
-  second tree into the running one.
+  was running. While the register file sees the core in reset, and for a
+  short tail after it, STATUS.BUSY reads 1 and a START gets an ERROR
+  response, so a start is never accepted and then lost. The interface gives
+  the window in ``fclk`` edges.
+* ``frst_n`` alone clears the register file's registers and its response,
+  and keeps the start handshake: the request, the configuration held for
+  it, the acknowledge synchronizer and the view of the core. A START that got
+  OKAY starts its tree, and a running tree finishes with the configuration
+  it copied at its start. BUSY reads 1 for the first two transfers after the
+  reset and while the core still runs, so software can't start a second tree
+  into the running one, and DONE is set once the tree's acknowledge falls
+  after ``frst_n`` has risen.
 * Both together return the whole block to idle.
 
 Start handshake
@@ -437,19 +443,24 @@ A start is a four-phase request and acknowledge that acts on levels:
 
 1. A write to CTRL with bit 0 set raises ``req`` and sets BUSY at once.
 2. The core, when idle and not in reset, sees ``req`` through a two-flop
-   synchronizer, copies COL_BEATS and TREE_LOG into its own registers,
-   starts the tree and raises ``ack``.
+   synchronizer, copies the configuration held for the request into its own
+   registers, starts the tree and raises ``ack``. After a core reset it
+   takes a request only once the synchronizer has shown ``req`` low.
 3. The fabric sees ``ack`` and drops ``req``.
 4. When the root digest has left, the core drops ``ack`` once it sees
    ``req`` low. The fabric sees ``ack`` fall, sets DONE and clears BUSY.
 
-BUSY is ``req`` or the synchronized ``ack`` or the fabric's copy of the core
-reset, so a STATUS read right after START already shows busy. A START
+BUSY is ``req``, the synchronized ``ack``, the register file's view of the
+core reset with its tail, or the first two transfers after ``frst_n``, so a
+STATUS read right after START already shows busy. A START
 while BUSY, and a configuration write while ``req`` or the synchronized
-``ack`` is high, get an ERROR response and change nothing. A
+``ack`` is high outside the reset windows, get an ERROR response and change
+nothing. A
 START whose COL_BEATS or TREE_LOG is out of range also gets ERROR and sets
-CFG_ERROR. The configuration crosses as held data: it can't change while
-``req`` or ``ack`` is high. COL_ERROR crosses the other way, held by the
+CFG_ERROR. The configuration crosses as held data: the register file copies
+COL_BEATS and TREE_LOG at each START that raises ``req``, and the copy
+changes only at the next START, which BUSY refuses until ``ack`` has
+fallen. COL_ERROR crosses the other way, held by the
 core from the end of the tree until the next start, and the fabric takes it
 when it sees ``ack`` fall.
 
