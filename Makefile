@@ -53,10 +53,11 @@ signoff-top: signoff-tile
 	$(SIGNOFF) signoff/mkl_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES)
 
 # A release: the whole sign-off with the release bars, our own checks, the hand-off folders, and then the
-# hand-off views against the layout.
+# hand-off views against the layout. RELEASE_FLAGS="--release --record" also renews runs/signoff.csv.
 .PHONY: release
+RELEASE_FLAGS ?= --release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)"
 	$(MAKE) handoff HANDOFF_RUN=$(RELEASE_RUN)
 	$(MAKE) check-views
 

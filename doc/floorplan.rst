@@ -377,5 +377,6 @@ top 47 ``clk`` chains (scan bits 96 to 142), about 250 flops each, and one
 flops from south to north and runs through it in 4 um strips, with its
 falling-edge flops first, and no chain ends on a synchronizer's first stage.
 The first placement had only 31 chains, which came out at 379 or 380 flops
-each (``top_place_05``, see ``runs/top_scan_chains.rst``). The ``fclk``
-chain has 64 flops.
+each (``top_place_05``, see ``runs/top_scan_chains.rst``). Today the top
+has 12,458 scan flops on ``clk``, in chains of 265 or 266, and 53 on
+``fclk``, and 9 synchronizer flops stay out (``top_route_26``).

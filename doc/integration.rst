@@ -277,17 +277,18 @@ scan bits   chains                               clock   flops a chain
 ==========  ===================================  ======  =============
 0 to 95     tile t, chain c at bit 8t+c          clk     211 or 212
 96 to 142   the top's ``clk`` chains             clk     265 or 266
-143         the top's ``fclk`` chain             fclk    64
+143         the top's ``fclk`` chain             fclk    53
 ==========  ===================================  ======  =============
 
 No chain crosses a tile boundary. ASAP7's scan flops have only an inverted
 output, so each chain inverts its data at every flop, and the top's chains
-shift their falling-edge flops first. The 10 synchronizer flops with an
-asynchronous reset are not in any chain. The top's chain count follows its
+shift their falling-edge flops first. The 9 synchronizer flops (6 with an
+asynchronous reset, and the register file's acknowledge synchronizer and
+``core_reset_seen``, which have none) are not in any chain. The top's chain count follows its
 first synthesis (see :doc:`floorplan`).
 
 A test loads all 144 chains at once: with ``scan_en`` at 1, it shifts 266
-``clk`` cycles (64 ``fclk`` cycles for bit 143) of data in at ``scan_in`` and
+``clk`` cycles (53 ``fclk`` cycles for bit 143) of data in at ``scan_in`` and
 out at ``scan_out``, lowers ``scan_en`` for one capture cycle, and shifts
 again. ``make check-scan-shift`` shifts a pattern through every
 chain of both routed netlists.
