@@ -138,6 +138,17 @@ unit-%: FORCE
 	  || { tail -20 build/unit/$*_tb.sim.log; exit 1; }
 	@tail -1 build/unit/$*_tb.sim.log
 
+# Throughput at the column lengths of THROUGHPUT_COL_BEATS (A,B,...), or at the bench's own list
+THROUGHPUT_COL_BEATS ?=
+.PHONY: throughput
+throughput:
+	@mkdir -p build/unit
+	@$(SIM) -f tests/unit/mkl_throughput_tb.f --top mkl_throughput_tb --seed $(UNIT_SEED) \
+	  $(if $(THROUGHPUT_COL_BEATS),+col_beats=$(THROUGHPUT_COL_BEATS)) > build/unit/throughput.sim.log 2>&1 \
+	  || { tail -20 build/unit/throughput.sim.log; exit 1; }
+	@grep -h '^measure: ' build/unit/throughput.sim.log
+	@tail -1 build/unit/throughput.sim.log
+
 # Lint
 # The simulator's -W all turns on none of the lints that are off by default, so every class is named.
 # --verilator-lints reports each hit as an error, and lint_check.py judges the report against the
