@@ -143,9 +143,12 @@ module mkl_ahb_regs (
   assign config_bad     = (col_beats_next == 11'd0) || col_beats_next[10] || (tree_log_next > 5'd16);
 
   // An acknowledge that falls while we see the core in reset is not a finished tree, and a
-  // core reset that meets the fall of an acknowledge aborts it.
+  // core reset that meets the fall of an acknowledge aborts it. A core reset first seen at an
+  // edge with frst_n low belongs to both resets and sets no ABORTED, even when the bus has
+  // released frst_n by the next edge.
   assign ack_fall       = ack_previous && !ack_sync;
-  assign abort_event    = core_reset_first && (req || start_write || ack_sync || ack_previous);
+  assign abort_event    = core_reset_first && (startup_count != 2'd0)
+                          && (req || start_write || ack_sync || ack_previous);
   assign done_next      = (done && !status_clear[0]) || (ack_fall && !core_reset_busy);
   assign aborted_next   = (aborted && !status_clear[1]) || abort_event;
   assign cfg_error_next = (cfg_error && !status_clear[2]) || error_config;

@@ -124,6 +124,11 @@ what = "unread_input"
 names = ["hburst", "hprot", "htrans[0]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "an AHB-Lite slave with single-word registers needs neither the burst kind, the protection bits nor SEQ against NONSEQ, and the registers are at most 11 bits wide"
 
+[[allow]]
+what = "constant_output"
+names = ["hrdata[12]", "hrdata[13]", "hrdata[15]", "hrdata[18]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "no register has a field at these read-data bits and ID (0x4D4B4C01) has 0 there, so they read 0 in every transfer, as the register map gives"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
