@@ -284,9 +284,12 @@ The digest FIFO holds 12 digests. A start reserves an entry 8 cycles before
 its load, while the job that ended at the same position still holds its own
 entry until its digest leaves, so ten positions that finish in ten
 consecutive cycles would need 20 entries never to refuse a start. With 12,
-a tree of 512 one-block leaves refused 7 starts (16.007 cycles per
-permutation), and leaves of four or more blocks, whose ends are spread out,
-refused none. We keep 12 entries, because each entry is 277 flops.
+trees of 512 leaves miss the rate of 16.0 for the shortest leaves, whose
+ends bunch: 16.018, 16.011 and 16.008 cycles per permutation at L = 1, 2
+and 3 (one block) and 16.007 at L = 4 (two blocks, the second holding only
+the padding beat), over the steady window below. L = 5 to 99 (two to 25
+blocks) measure 16.000 (``runs/throughput_01.rst``). We keep 12 entries,
+because each entry is 277 flops.
 
 Throughput
 ~~~~~~~~~~

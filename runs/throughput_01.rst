@@ -63,10 +63,20 @@ most 16.0004 cycles a permutation, which prints as 16.000. Every other
 length idles none and gives exactly 16.0. No tree needed more than ten ring
 positions at once.
 
+On the repaired RTL
+-------------------
+
+The repairs of issue 23 change the column writer's drop and the reset
+crossings, and no stream path of a running tree. We ran the 99 lengths again
+on commit ``bebecd3``, whose RTL holds the column writer's and the reset
+crossings' repairs (``make throughput THROUGHPUT_COL_BEATS=$(seq -s, 1 99)``,
+4 min 41 s, ``mkl_throughput_tb: PASS, 99 trees``). Its 99 measure lines
+equal those of the run on ``2bf6f76`` character for character. The later
+commit ``bccbae3`` changes only when ABORTED is set, and was not run here.
+
 Not run
 -------
 
 Leaves of more than 25 blocks (L = 100 to 1023), TREE_LOG other than 9, a
 source with gaps and a sink that stalls were not run. The digests were not
-compared with the model. The design was not changed, so these are the
-figures of the present RTL.
+compared with the model. The design was not changed for throughput.
