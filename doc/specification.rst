@@ -409,8 +409,10 @@ from the moment ``rst_n`` falls, so no beat is taken or offered in reset.
 synchronous to ``fclk``) and is used as delivered, so the first AHB
 transfer after reset is accepted, and ``hreadyout`` is high during reset.
 Flip-flops reset synchronously, because ASAP7 has no scan flop with an
-asynchronous reset. The synchronizers themselves use asynchronous-reset
-flops and stay out of the scan chains. Tiles have no reset, since every tile
+asynchronous reset. The synchronizers stay out of the scan chains. They use
+asynchronous-reset flops, except the register file's acknowledge
+synchronizer and ``core_reset_seen``, which have no reset, so that
+``frst_n`` leaves them alone. Tiles have no reset, since every tile
 register is data that the top's control overwrites.
 
 Minimum lengths: ``rst_n`` low for at least 3 ``clk`` cycles, and ``frst_n``
