@@ -118,11 +118,11 @@ ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) checks-bad
 	$(MAKE) check-reset-copies
-	$(MAKE) check-reset-copies RESET_COPIES_NETLIST=build/mkl_top/final.v
 	$(MAKE) handoff-sdc-bad handoff-views-bad
 	$(MAKE) early-tile early-top EARLY_TOP=build/mkl_top/place.def
 	$(MAKE) check-floorplan
 	$(MAKE) equiv-tile EQUIV_TILE=build/mkl_tile/final.v
 	$(MAKE) equiv-top EQUIV_TOP=build/mkl_top/final.v
+	$(MAKE) check-reset-copies RESET_COPIES_NETLIST=build/mkl_top/final.v
 	$(SIGNOFF) signoff/mkl_tile.toml --only structure --out $(CI_DIR)/structure_mkl_tile -j $(SIGNOFF_CORES)
 	$(SIGNOFF) signoff/mkl_top.toml --only structure --out $(CI_DIR)/structure_mkl_top -j $(SIGNOFF_CORES)
