@@ -2,31 +2,31 @@ name,figure,value
 mkl_tile,bench_cycles_per_permutation,16
 mkl_tile,bench_cycles_per_permutation_long,16
 mkl_tile,bench_cycles_per_permutation_tree,20.025
-mkl_tile,cell_area_um2,3296.13
+mkl_tile,cell_area_um2,3280.72
 mkl_tile,core_area_um2,5098.33
 mkl_tile,die_area_um2,5263.38
 mkl_tile,excepted_endpoints,0
 mkl_tile,exceptions,1
-mkl_tile,hold_slack_ns,0.002095
+mkl_tile,hold_slack_ns,0.001898
 mkl_tile,period_ns,0.68
-mkl_tile,power_mw,22.2279
-mkl_tile,setup_slack_ns,0.006876
+mkl_tile,power_mw,26.4024
+mkl_tile,setup_slack_ns,0.007987
 mkl_tile,synth_cells,20011
 mkl_tile,timed_endpoints,7032
-mkl_tile,wire_length_um,158419
+mkl_tile,wire_length_um,158514
 mkl_top,bench_cycles_per_permutation,16
 mkl_top,bench_cycles_per_permutation_long,16
 mkl_top,bench_cycles_per_permutation_tree,20.025
-mkl_top,cell_area_um2,10610.4
+mkl_top,cell_area_um2,10012.1
 mkl_top,core_area_um2,166779
 mkl_top,die_area_um2,169041
-mkl_top,excepted_endpoints,654
-mkl_top,exceptions,11
-mkl_top,hold_slack_ns,0.005162
-mkl_top,max_delays_ns,13.18
+mkl_top,excepted_endpoints,472
+mkl_top,exceptions,14
+mkl_top,hold_slack_ns,0.005613
+mkl_top,max_delays_ns,15.68
 mkl_top,period_ns,0.68
-mkl_top,power_mw,449.461
-mkl_top,setup_slack_ns,0.029862
-mkl_top,synth_cells,36924
-mkl_top,timed_endpoints,73686
-mkl_top,wire_length_um,1.84424e+06
+mkl_top,power_mw,452.41
+mkl_top,setup_slack_ns,0.015919
+mkl_top,synth_cells,28904
+mkl_top,timed_endpoints,73884
+mkl_top,wire_length_um,1.79616e+06
