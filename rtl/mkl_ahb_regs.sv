@@ -107,6 +107,7 @@ module mkl_ahb_regs (
   logic error_handshake;
   logic error_now;
   logic start_write;
+  logic start_taken;
   logic write_col_beats;
   logic write_tree_log;
   logic [3:0] status_clear;
@@ -122,7 +123,11 @@ module mkl_ahb_regs (
   assign error_handshake = write_config && handshake_active;
   assign error_now       = size_error_q || error_busy || error_config || error_handshake;
 
+  // A START is taken only when frst_n is still high at the edge that ends its data phase.
+  // The held configuration loads on the write alone, so that req is the one flop whose
+  // next state reads frst_n, and a req that rises always finds this START's configuration.
   assign start_write     = write_ctrl && !error_now && hwdata[0];
+  assign start_taken     = start_write && frst_n;
   assign write_col_beats = write_q && (word_q == WORD_COL_BEATS) && !error_now;
   assign write_tree_log  = write_q && (word_q == WORD_TREE_LOG) && !error_now;
   assign status_clear    = (write_q && (word_q == WORD_STATUS)) ? hwdata[4:1] : 4'b0000;
@@ -148,7 +153,7 @@ module mkl_ahb_regs (
   // released frst_n by the next edge.
   assign ack_fall       = ack_previous && !ack_sync;
   assign abort_event    = core_reset_first && (startup_count != 2'd0)
-                          && (req || start_write || ack_sync || ack_previous);
+                          && (req || start_taken || ack_sync || ack_previous);
   assign done_next      = (done && !status_clear[0]) || (ack_fall && !core_reset_busy);
   assign aborted_next   = (aborted && !status_clear[1]) || abort_event;
   assign cfg_error_next = (cfg_error && !status_clear[2]) || error_config;
@@ -165,7 +170,7 @@ module mkl_ahb_regs (
   always_ff @(posedge fclk) begin
     if (core_reset_seen) begin
       req <= 1'b0;
-    end else if (start_write) begin
+    end else if (start_taken) begin
       req <= 1'b1;
     end else if (ack_sync) begin
       req <= 1'b0;
@@ -215,7 +220,7 @@ module mkl_ahb_regs (
 
   always_ff @(posedge fclk) begin
     word_q       <= haddr[7:2];
-    busy_state_q <= req || start_write || ack_sync;
+    busy_state_q <= req || start_taken || ack_sync;
     config_bad_q <= config_bad;
   end
 
