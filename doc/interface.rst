@@ -131,10 +131,9 @@ A write to CTRL is judged against the state at its address phase:
 
 Writes to COL_BEATS and TREE_LOG while the handshake is active (its
 request or the synchronized acknowledge high, outside the windows below) get
-ERROR and change nothing, so the registers read back the configuration of
-the tree that runs. The core copies the configuration that the register
-file held at the START, so no write can reach a tree. STATUS can be read and
-cleared at any time.
+ERROR and change nothing. The core copies the configuration that the
+register file held at the START, so no write can reach a tree. STATUS can be
+read and cleared at any time.
 
 BUSY reads 1 from the START write until the tree's root digest has left the
 block and the handshake has returned to idle, and then DONE is set. It also
@@ -167,8 +166,8 @@ START, ``frst_n`` the tree starts, since the request and its configuration
                   are kept over the fabric reset
 ================= ============================================================
 
-"Both" means that ``rst_n`` falls before the last two ``fclk`` edges of
-``frst_n``'s low time. A core reset that the register file first sees later
+"Both" means that the two resets overlap and ``rst_n`` falls before the
+last ``fclk`` edge at which ``frst_n`` is low. A core reset that falls later
 acts as ``rst_n`` alone.
 
 A START that gets OKAY either starts exactly one tree or, when ``rst_n``

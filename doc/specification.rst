@@ -435,10 +435,10 @@ What a reset does:
   and keeps the start handshake: the request, the configuration held for
   it, the acknowledge synchronizer and the view of the core. A START that got
   OKAY starts its tree, and a running tree finishes with the configuration
-  it copied at its start. BUSY reads 1 for the first two transfers after the
-  reset and while the core still runs, so software can't start a second tree
-  into the running one, and DONE is set once the tree's acknowledge falls
-  after ``frst_n`` has risen.
+  it copied at its start. BUSY reads 1 for the transfers taken at the first
+  two ``fclk`` edges after ``frst_n`` rises and while the core still runs,
+  so software can't start a second tree into the running one, and DONE is
+  set once the tree's acknowledge falls after ``frst_n`` has risen.
 * Both together return the whole block to idle.
 
 Start handshake
@@ -456,8 +456,9 @@ A start is a four-phase request and acknowledge that acts on levels:
    ``req`` low. The fabric sees ``ack`` fall, sets DONE and clears BUSY.
 
 BUSY is ``req``, the synchronized ``ack``, the register file's view of the
-core reset with its tail, or the first two transfers after ``frst_n``, so a
-STATUS read right after START already shows busy. A START
+core reset with its tail, or the transfers taken at the first two ``fclk``
+edges after ``frst_n`` rises, so a STATUS read right after START already
+shows busy. A START
 while BUSY, and a configuration write while ``req`` or the synchronized
 ``ack`` is high outside the reset windows, get an ERROR response and change
 nothing. A
