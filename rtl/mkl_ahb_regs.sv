@@ -124,8 +124,8 @@ module mkl_ahb_regs (
   assign error_now       = size_error_q || error_busy || error_config || error_handshake;
 
   // A START is taken only when frst_n is still high at the edge that ends its data phase.
-  // The held configuration loads on the write alone, so that req is the one flop whose
-  // next state reads frst_n, and a req that rises always finds this START's configuration.
+  // The held configuration loads on the write alone and never samples frst_n, so a req
+  // that rises as frst_n falls at that edge finds this START's configuration.
   assign start_write     = write_ctrl && !error_now && hwdata[0];
   assign start_taken     = start_write && frst_n;
   assign write_col_beats = write_q && (word_q == WORD_COL_BEATS) && !error_now;
