@@ -162,8 +162,10 @@ both              the whole block idle; no tree starts; STATUS and the
                   registers hold their reset values once both have ended
 START, ``rst_n``  if the core has not yet taken the request, no tree starts
                   and ABORTED is set; if it has, the rules above apply
-START, ``frst_n`` the tree starts, since the request and its configuration
-                  are kept over the fabric reset
+START, ``frst_n`` a START whose data phase ended before ``frst_n`` fell
+                  starts its tree, since the request and its configuration
+                  are kept over the fabric reset; a CTRL write whose data
+                  phase ends at an edge with ``frst_n`` low starts nothing
 ================= ============================================================
 
 "Both" means that the two resets overlap and ``rst_n`` falls before the

@@ -446,7 +446,8 @@ Start handshake
 
 A start is a four-phase request and acknowledge that acts on levels:
 
-1. A write to CTRL with bit 0 set raises ``req`` and sets BUSY at once.
+1. A write to CTRL with bit 0 set raises ``req`` and sets BUSY at once,
+   unless ``frst_n`` is low at the edge that ends its data phase.
 2. The core, when idle and not in reset, sees ``req`` through a two-flop
    synchronizer, copies the configuration held for the request into its own
    registers, starts the tree and raises ``ack``. After a core reset it
@@ -464,11 +465,12 @@ while BUSY, and a configuration write while ``req`` or the synchronized
 nothing. A
 START whose COL_BEATS or TREE_LOG is out of range also gets ERROR and sets
 CFG_ERROR. The configuration crosses as held data: the register file copies
-COL_BEATS and TREE_LOG at each START that raises ``req``, and the copy
-changes only at the next START, which BUSY refuses until ``ack`` has
-fallen. COL_ERROR crosses the other way, held by the
-core from the end of the tree until the next start, and the fabric takes it
-when it sees ``ack`` fall.
+COL_BEATS and TREE_LOG at each START write that passes these checks, and
+the copy changes only at the next one, which BUSY refuses until ``ack`` has
+fallen. A START cut by ``frst_n`` loads the copy too, so a ``req`` that
+rises as ``frst_n`` falls at that edge finds its own START's configuration.
+COL_ERROR crosses the other way, held by the core from the end of the tree
+until the next start, and the fabric takes it when it sees ``ack`` fall.
 
 Scan
 ----

@@ -144,7 +144,7 @@ reason = "the fabric side takes the core reset through a reset synchronizer of i
 [[crossing]]
 scheme = "other"
 from = ["frst_n"]
-reason = "the bus releases frst_n on an fclk edge (AMBA), so the register file uses it as delivered, as a synchronous reset and in hreadyout; nothing in the clk domain reads it"
+reason = "the bus releases frst_n on an fclk edge (AMBA), so the register file uses it as delivered, as a synchronous reset, in the decision of a START and in hreadyout; nothing in the clk domain reads it"
 
 [[crossing]]
 scheme = "synchroniser"
