@@ -171,6 +171,39 @@ module mkl_handshake_tb;
     end
   end
 
+  // start_req rises
+  int start_req_rises = 0;
+
+  always @(posedge start_req) begin
+    if (monitors_on) begin
+      start_req_rises++;
+    end
+  end
+
+  // frst_n at the last fclk edges
+  // A trial that moves frst_n keeps it off the edges, or releases it with a nonblocking
+  // assignment, so this record and the register file see the same value.
+  localparam int EDGE_RECORD = 64;
+
+  longint edge_time   [EDGE_RECORD];
+  logic   edge_frst_n [EDGE_RECORD];
+  int     edge_count = 0;
+
+  always @(posedge fclk) begin
+    edge_time[edge_count % EDGE_RECORD]   = $time;
+    edge_frst_n[edge_count % EDGE_RECORD] = frst_n;
+    edge_count++;
+  end
+
+  function automatic logic frst_n_at(input longint at);
+    for (int i = 0; i < EDGE_RECORD; i++) begin
+      if (edge_time[i] == at) begin
+        return edge_frst_n[i];
+      end
+    end
+    return 1'bx;
+  endfunction
+
   // The fabric configuration must hold while the handshake is active.
   logic        previous_active = 1'b0;
   logic [10:0] previous_col_beats;
@@ -778,17 +811,23 @@ module mkl_handshake_tb;
     tree_length = 40;
   endtask
 
-  // fabric reset in each cycle of the handshake: the START's tree runs, never lost halfway
-
+  // fabric reset in each clk cycle from the START on
+  // A START whose data phase frst_n cuts is no START, so its tree is due only when the bench
+  // saw frst_n high at the edge that ends that data phase.
   task automatic test_fabric_reset_handshake();
     logic [31:0] status;
+    int          trees;
 
+    trees = 0;
     for (int offset = 0; offset < 8; offset++) begin
-      int started;
-      int done_count;
-      configure(11'd40, 5'd5);
+      int   started;
+      int   done_count;
+      int   rises;
+      logic due;
+      configure(11'd40 + 11'(offset), 5'd5 + 5'(offset[0]));
       started    = trees_started;
       done_count = trees_done;
+      rises      = start_req_rises;
       fork
         write_reg(CTRL, 32'h1, 1'b0, "START before the fabric reset");
         begin
@@ -803,16 +842,25 @@ module mkl_handshake_tb;
           frst_n = 1'b1;
         end
       join
+      due = frst_n_at(list_time[0] + FCLK);
+      check(!$isunknown(due), "frst_n recorded at the end of the START's data phase");
+      trees += int'(due === 1'b1);
+
       repeat (4) @(posedge fclk);
       wait_idle(status);
       repeat (100) @(posedge fclk);
-      check(trees_started == started + 1, "exactly one tree for a START that a fabric reset meets");
+      check(trees_started == started + int'(due), $sformatf("fabric reset %0d clk cycles into a START, frst_n %0b at the end of its data phase: %0d trees", offset, due, trees_started - started));
+      check(start_req_rises == rises + int'(due), "start_req rises once for each tree");
       check(trees_done == done_count + (trees_started - started), "a tree that started finishes");
       check(status[4:2] == 3'b000, "no ABORTED from a fabric reset");
       check(status[1] == (trees_started != started), $sformatf("DONE exactly when a tree ran, STATUS 0x%02h", status));
+      if (!due) begin
+        check(status == 32'h0, $sformatf("STATUS 0x%02h after a START that frst_n cut", status));
+      end
       check_reg(STATUS, 32'h0 | (status & DONE), "no late event");
       clear_status();
     end
+    check(trees > 0 && trees < 8, $sformatf("%0d of 8 STARTs met by a fabric reset started a tree", trees));
   endtask
 
   // core reset alone in each cycle of a start and during a tree
