@@ -392,6 +392,37 @@ module mkl_handshake_tb;
     clear_status();
   endtask
 
+  // One word write driven by hand, whose data phase frst_n can cut. frst_n falls fall_delay ps
+  // after the address edge, and from then on the master is in reset, so it drives IDLE and
+  // reset_data. Returns the address edge, once frst_n has fallen.
+  task automatic cut_write(input logic [7:0] address, input logic [31:0] data, input int fall_delay,
+                           input logic [31:0] reset_data, output longint address_time);
+    @(posedge fclk);
+    #DRIVE;
+    hsel   = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr  = address;
+    hsize  = 3'b010;
+    @(posedge fclk);
+    address_time = $time;
+    fork
+      begin
+        #DRIVE;
+        if (frst_n) begin
+          hwdata = data;
+          present(-1);
+        end
+      end
+      begin
+        #fall_delay;
+        frst_n = 1'b0;
+        hwdata = reset_data;
+        present(-1);
+      end
+    join
+  endtask
+
   task automatic fabric_reset(input int cycles);
     @(posedge fclk);
     #100;
@@ -863,6 +894,97 @@ module mkl_handshake_tb;
     check(trees > 0 && trees < 8, $sformatf("%0d of 8 STARTs met by a fabric reset started a tree", trees));
   endtask
 
+  // One CTRL write cut by frst_n or followed by it. A tree is due only for a START whose data
+  // phase ended at an edge with frst_n high. probe reads STATUS and tries a START at the first
+  // two edges after frst_n rises.
+  task automatic cut_trial(input string what, input logic [31:0] data, input int fall_delay,
+                           input logic [31:0] reset_data, input logic probe,
+                           input logic [10:0] col_beats, input logic [4:0] tree_log, output logic due);
+    int          started;
+    int          done_count;
+    int          rises;
+    longint      address_time;
+    logic        frst_n_at_end;
+    logic [31:0] status;
+
+    configure(col_beats, tree_log);
+    started    = trees_started;
+    done_count = trees_done;
+    rises      = start_req_rises;
+
+    cut_write(CTRL, data, fall_delay, reset_data, address_time);
+
+    // release on an edge
+    #(2 * FCLK);
+    fork
+      begin
+        @(posedge fclk);
+        frst_n <= 1'b1;
+      end
+      if (probe) begin
+        add_read(STATUS);
+        add_write(CTRL, 32'h1);
+        run_list();
+        check(!list_error[0] && list_rdata[0][0], {what, ": BUSY in the first transfer after frst_n rises"});
+        check(list_error[1], {what, ": START in the second transfer after frst_n rises gets ERROR"});
+      end
+    join
+
+    frst_n_at_end = frst_n_at(address_time + FCLK);
+    check(frst_n_at_end === (fall_delay > FCLK), $sformatf("%s: frst_n %0b at the end of the data phase", what, frst_n_at_end));
+    due = data[0] && frst_n_at_end;
+
+    repeat (20) @(posedge fclk);
+    read_reg(STATUS, status);
+    if (due) begin
+      check(status == BUSY, $sformatf("%s: BUSY alone while its tree runs, STATUS 0x%02h", what, status));
+      wait_idle(status);
+      check(status == DONE, $sformatf("%s: DONE after its tree, STATUS 0x%02h", what, status));
+    end else begin
+      check(status == 32'h0, $sformatf("%s: STATUS 0x%02h, expected 0x00", what, status));
+    end
+
+    repeat (100) @(posedge fclk);
+    check(trees_started == started + int'(due), $sformatf("%s: %0d trees, expected %0d", what, trees_started - started, int'(due)));
+    check(trees_done == done_count + (trees_started - started), {what, ": every tree that started finished"});
+    check(start_req_rises == rises + int'(due), $sformatf("%s: start_req rose %0d times, expected %0d", what, start_req_rises - rises, int'(due)));
+    clear_status();
+  endtask
+
+  task automatic test_cut_start();
+    int   fall_delays [10];
+    int   trees;
+    logic due;
+
+    fall_delays = '{100, 700, 1000, 1400, 2000, 2499, 2501, 2600, 3750, 4900};
+    trees       = 0;
+    tree_length = 200;
+
+    // bus in reset drives bit 0 high after a write of 0
+    cut_trial("CTRL write of 0 cut at 1400 ps", 32'h0, 1400, 32'h1, 1'b0, 11'd4, 5'd1, due);
+    configure(11'd600, 5'd9);
+    run_tree("START after a cut CTRL write of 0");
+
+    // START cut, bit 0 set or clear at the end of its data phase
+    for (int i = 0; i < 2; i++) begin
+      cut_trial($sformatf("START cut at 1400 ps, hwdata[0] %0d at the end of its data phase", 1 - i), 32'h1, 1400, 32'(1 - i), 1'b1,
+                11'd17 + 11'(i), 5'd4 + 5'(i), due);
+      configure(11'd601 + 11'(i), 5'd10 + 5'(i));
+      run_tree("START after a cut START");
+    end
+
+    // fall across the data phase and just after it
+    for (int i = 0; i < 10; i++) begin
+      cut_trial($sformatf("START, frst_n falling %0d ps after its address edge", fall_delays[i]), 32'h1, fall_delays[i], 32'h1, 1'b1,
+                11'd30 + 11'(13 * i), 5'(i % 17), due);
+      trees += int'(due);
+      configure(11'd700 + 11'(i), 5'(16 - i));
+      run_tree("START after a fabric reset near a START");
+    end
+    check(trees > 0 && trees < 10, $sformatf("%0d of 10 STARTs near a fabric reset started a tree", trees));
+    tree_length = 40;
+  endtask
+
   // core reset alone in each cycle of a start and during a tree
   task automatic test_core_reset_in_tree();
     logic [31:0] status;
@@ -976,6 +1098,7 @@ module mkl_handshake_tb;
     test_core_reset_window(11, 1100);
     test_fabric_reset_in_tree();
     test_fabric_reset_handshake();
+    test_cut_start();
     test_core_reset_in_tree();
     test_core_reset_phases();
     test_both_resets();
