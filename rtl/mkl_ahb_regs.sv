@@ -218,9 +218,11 @@ module mkl_ahb_regs (
     end
   end
 
+  // busy_state_q takes the START without frst_n, like the held configuration, so that a
+  // req that rises as frst_n falls always refuses the next START at the following edge.
   always_ff @(posedge fclk) begin
     word_q       <= haddr[7:2];
-    busy_state_q <= req || start_taken || ack_sync;
+    busy_state_q <= req || start_write || ack_sync;
     config_bad_q <= config_bad;
   end
 
