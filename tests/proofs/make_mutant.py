@@ -56,6 +56,16 @@ def store(register):
                         "    if (!issue_left) begin\n" + moved + "    end\n", "store")
 
 
+# Bad copy of the START mend: frst_n gates the write itself and req loads on
+# that write, so the held configuration reads frst_n as well as req.
+def naive_start():
+    text = read("mkl_ahb_regs.sv")
+    text = replace_once(text, "  assign start_write     = write_ctrl && !error_now && hwdata[0];\n",
+                        "  assign start_write     = write_ctrl && !error_now && hwdata[0] && frst_n;\n", "regs")
+    return replace_once(text, "    end else if (start_taken) begin\n      req <= 1'b1;\n",
+                        "    end else if (start_write) begin\n      req <= 1'b1;\n", "regs")
+
+
 # Each bad copy changes the ports, so its proof must fail. bad_3 inverts only
 # what the readers see and keeps the true value in the hold path. bad_91 inverts
 # the same condition in the logic of right_address_q instead.
@@ -64,6 +74,7 @@ MUTANTS = {
     "bad_3": lambda: sched("more_blocks_q"),
     "mutant_91": lambda: store("current_tag_q"),
     "bad_91": lambda: store("right_address_q"),
+    "bad_start_edge": naive_start,
 }
 
 
