@@ -66,6 +66,21 @@ def naive_start():
                         "    end else if (start_write) begin\n      req <= 1'b1;\n", "regs")
 
 
+# Bad copy of the two-edge proof, the design of af19d72: busy_state_q loads on
+# start_taken and so samples frst_n on its own, apart from req.
+def busy_on_taken():
+    text = read("mkl_ahb_regs.sv")
+    return replace_once(text,
+                        "  // busy_state_q takes the START without frst_n, like the held configuration, so that a\n"
+                        "  // req that rises as frst_n falls always refuses the next START at the following edge.\n"
+                        "  always_ff @(posedge fclk) begin\n"
+                        "    word_q       <= haddr[7:2];\n"
+                        "    busy_state_q <= req || start_write || ack_sync;\n",
+                        "  always_ff @(posedge fclk) begin\n"
+                        "    word_q       <= haddr[7:2];\n"
+                        "    busy_state_q <= req || start_taken || ack_sync;\n", "regs")
+
+
 # Each bad copy changes the ports, so its proof must fail. bad_3 inverts only
 # what the readers see and keeps the true value in the hold path. bad_91 inverts
 # the same condition in the logic of right_address_q instead.
@@ -75,6 +90,7 @@ MUTANTS = {
     "mutant_91": lambda: store("current_tag_q"),
     "bad_91": lambda: store("right_address_q"),
     "bad_start_edge": naive_start,
+    "bad_start_two_edges": busy_on_taken,
 }
 
 
