@@ -141,7 +141,8 @@ by their plusargs (``+test=NAME``), and the runs are recorded in ``runs/``.
      - serious
      - The core takes a request only when idle. BUSY includes the
        synchronized acknowledge, which stays high while the core runs,
-       and reads 1 for the first two cycles after ``frst_n`` rises.
+       and reads 1 for the transfers taken at the first two ``fclk``
+       edges after ``frst_n`` rises.
      - bench ``fabric_reset``
    * - C3
      - A START written while the fabric's copy of the core reset is still
