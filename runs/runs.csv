@@ -52,3 +52,5 @@ top_route_24,mkl_top,final (GDS),10.53,0.00,6.34,0,0,as top_route_23 with placem
 top_route_25,mkl_top,final (GDS),22.26,0.00,6.06,0,0,9969 um2 cells; top_route_23 with hreadyout buffered by the ECO stage; 22.0% SLVT; clk spread 27.6/20.0 ps at SS/FF (sign-off RC); flat +17.0/+5.9 ps; 451.6 mW with the tiles at the steady window
 top_route_26,mkl_top,final (GDS),19.19,0.00,1.98,0,0,issue 23's column writer and reset crossing repairs (RTL of d3a37d6) and frst_n timed as an AHB input; rejected: ABORTED after both resets in sign-off's bench (reset_handshake) and 11 constant hrdata outputs unlisted
 top_route_27,mkl_top,final (GDS),8.49,0.00,5.86,0,0,as top_route_26 with ABORTED masked for a core reset first seen while frst_n is low (RTL of bccbae3); 22.0% SLVT; fclk chain of 53; whole sign-off signoff_top_07
+top_route_28,mkl_top,final (GDS),5.12,0.00,3.73,0,0,issue 27's START decision gated with frst_n (RTL of af19d72); rejected: the two-edge proof of the register file fails on this RTL (busy_state_q on the gated START)
+top_route_29,mkl_top,final (GDS),13.59,0.00,6.18,0,0,10755 um2 cells; as top_route_28 with busy_state_q on the ungated START (RTL of ea0291c); 22.0% SLVT; fclk chain of 53; whole sign-off signoff_top_08

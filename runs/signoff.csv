@@ -17,16 +17,16 @@ mkl_tile,wire_length_um,158514
 mkl_top,bench_cycles_per_permutation,16
 mkl_top,bench_cycles_per_permutation_long,16
 mkl_top,bench_cycles_per_permutation_tree,20.025
-mkl_top,cell_area_um2,10012.1
+mkl_top,cell_area_um2,10754.7
 mkl_top,core_area_um2,166779
 mkl_top,die_area_um2,169041
-mkl_top,excepted_endpoints,472
+mkl_top,excepted_endpoints,474
 mkl_top,exceptions,14
-mkl_top,hold_slack_ns,0.005613
+mkl_top,hold_slack_ns,0.005883
 mkl_top,max_delays_ns,15.68
 mkl_top,period_ns,0.68
-mkl_top,power_mw,452.41
-mkl_top,setup_slack_ns,0.015919
-mkl_top,synth_cells,28904
+mkl_top,power_mw,457.354
+mkl_top,setup_slack_ns,0.025869
+mkl_top,synth_cells,28953
 mkl_top,timed_endpoints,73884
-mkl_top,wire_length_um,1.79616e+06
+mkl_top,wire_length_um,1.7821e+06
